@@ -9,7 +9,7 @@ NUM_CORES     ?= 8
 
 SHELL         := /usr/bin/env bash
 .SHELLFLAGS   := -o pipefail -c
-.DEFAULT_GOAL := place-tile
+.DEFAULT_GOAL := all
 
 .PHONY: FORCE ci
 FORCE:
@@ -17,5 +17,6 @@ FORCE:
 include flow/seq_tile/rules.mk
 include flow/seq_top/rules.mk
 include flow/own_checks.mk
+include flow/signoff.mk
 
 include flow/ci.mk

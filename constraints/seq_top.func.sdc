@@ -35,10 +35,10 @@ if {![info exists ::env(SCAN_EN_FREE)] || !$::env(SCAN_EN_FREE)} {
   # Functional mode holds the scan shift enable low
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  # Paths from scan_en into the host_clk flops exist only in shift mode,
-  # where one source drives both clocks. Here the crossing bound below would
-  # count them from the core clock's mean arrival, which no repair can meet.
-  set_false_path -from [get_ports scan_en] -to [get_clocks host_clk]
+  # The enable switches only in shift mode, whose constraints time its setup
+  # at the 10 ns shift period. Here only its hold is kept, so that repair
+  # does not build the enable's tree for the core clock.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # --------------------------------------------------------------------------
@@ -75,6 +75,12 @@ set_input_delay  {*}$core_outside -max $scan_outside [get_ports {scan_en scan_in
 set_input_delay  {*}$core_outside -min 0             [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core_outside -max $scan_outside [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0             [get_ports {scan_out[*]}]
+
+# scan_in[0] reaches the host_clk flops at the head of chain 0 only through
+# their scan inputs, which this mode never selects. The crossing bound
+# below would count that path from the core clock's mean arrival, and
+# shift mode times it at its own period.
+set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks host_clk]
 
 # --------------------------------------------------------------------------
 # Host port (host_clk)

@@ -90,3 +90,12 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay $shift_period -ignore_clock_latency -from [get_ports host_rst_n]
 # host_rst_n has no hold relationship with host_clk
 set_false_path -hold -from [get_ports host_rst_n]
+
+# --------------------------------------------------------------------------
+# Host bridge crossings
+# --------------------------------------------------------------------------
+# The functional crossings from host_clk reach the data inputs of the core
+# synchronizers, which scan flops ignore while scan_en is high. The chain
+# itself crosses through the host lockup latch, which opens half a shift
+# period after the host_clk edge, so its hold holds by far without a check.
+set_false_path -hold -from [get_clocks host_clk] -to [get_clocks clk]

@@ -17,7 +17,7 @@ and every register is 32 bits wide with unnamed bits reading 0.
 
 The tile has two channels, 0 and 1. Top channel ``2t + c`` is channel ``c``
 of tile ``t``. ``QUEUE_DEPTH`` is the number of entries of each event queue
-(16 in this release).
+(20 in this release).
 
 2. Tile ports
 =============

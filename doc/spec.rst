@@ -135,9 +135,10 @@ The tile contains the units in the following table.
    * - wrappers
      - ``clock_gate`` and ``sync_2ff``, the only cells instantiated by hand
 
-``QUEUE_DEPTH`` is 16. Depths from 8 to 24 are acceptable once trial
-synthesis gives the area, and the queue depth moves the tile's area more
-than any other parameter.
+``QUEUE_DEPTH`` is 20. The plan starts at 16 and accepts depths from 8 to
+24 once trial synthesis gives the area. The queue depth moves the tile's
+area more than any other parameter, and 20 entries come nearest the planned
+29,000 cells.
 
 3.2 Core pipeline
 -----------------
@@ -651,11 +652,10 @@ scripts of the project, listed in the following table.
 9.4 Continuous integration
 --------------------------
 
-Each landing runs ``signoff run --only lock,design,bench`` on both
-configurations, with mutants from the first landing whose testbench passes
-and coverage from RTL freeze on. It also runs the flow through global
-placement of the tile, ``signoff run --early`` on both levels, and the
-floorplan and scan check.
+Each landing runs ``signoff run --only lock,design,bench,coverage,mutants``
+on both configurations. It also runs the flow through global placement of
+the tile, ``signoff run --early`` on the placed tile and on the top's
+synthesized netlist, and the floorplan and scan check.
 
 10. Sign-off
 ============

@@ -5,15 +5,15 @@
 CI_OUT   ?= $(BUILD)/ci
 CI_CORES ?= 4
 
-.PHONY: ci ci-function-tile ci-function-top ci-early-tile ci-own
+.PHONY: ci ci-function-tile ci-function-top ci-early-tile ci-early-top ci-own
 
-# Function: lock, design, bench, mutants and planted faults at both levels
+# Function: lock, design, bench, coverage, mutants and planted faults at both levels
 ci-function-tile:
-	signoff run signoff/seq_tile.toml --only lock,design,bench,mutants -j $(CI_CORES) \
+	signoff run signoff/seq_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
 	    --out $(CI_OUT)/seq_tile_function
 
 ci-function-top:
-	signoff run signoff/seq_top.toml --only lock,design,bench,mutants,faults -j $(CI_CORES) \
+	signoff run signoff/seq_top.toml --only lock,design,bench,coverage,mutants,faults -j $(CI_CORES) \
 	    --out $(CI_OUT)/seq_top_function
 
 # Constraints and taps on the placed tile
@@ -21,9 +21,15 @@ ci-early-tile: ci-flow
 	signoff run signoff/seq_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb -j $(CI_CORES) \
 	    --out $(CI_OUT)/seq_tile_early
 
+# Constraints of the top on its synthesized netlist, with the placed tile's
+# abstract as the tile's view
+ci-early-top: ci-early-tile synth-top
+	signoff run signoff/seq_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(CI_CORES) \
+	    --out $(CI_OUT)/seq_top_early
+
 # The project's own checks: each seen to fail on its bad input, and the
 # four-state reset simulation of the RTL
 ci-own: check-floorplan-tile
 	$(MAKE) --no-print-directory own-check-selftest own-xreset
 
-ci: ci-function-tile ci-function-top ci-flow ci-early-tile check-floorplan-tile ci-own
+ci: ci-function-tile ci-function-top ci-flow ci-early-tile ci-early-top check-floorplan-tile ci-own

@@ -45,9 +45,10 @@ Depth    Cells   Area um2   Flops
 Depth 20 comes nearest (29,217 cells, 0.7% over the plan). The counts do
 not rise steadily with depth, because synthesis restructures the level and
 pointer logic differently at each size, so the estimate is good to about
-600 cells. The release keeps depth 16 until the testbench's queue and halt
-runs, which fill the queue to its depth, are carried over to 20. The change
-is listed in signoff/pending under the key ``queue_depth``.
+600 cells. Depth 20 is the release's depth. The testbench takes its queue
+fills from one constant of its own, and every run passed at depth 20
+(``signoff run signoff/seq_top.toml --only lock,design,bench``). The flow's
+synthesis at depth 20 gave the same figures as the scratch run above.
 
 3. Notes
 ========

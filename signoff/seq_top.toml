@@ -28,7 +28,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "seq_tile"
 lef  = "build/seq_tile/abstract/seq_tile.lef"
 gds  = "build/seq_tile/results/asap7/seq_tile/base/6_final.gds"
-lib  = { slow = "build/seq_tile/abstract/seq_tile_WC.lib", fast = "build/seq_tile/abstract/seq_tile_BC.lib" }
+lib  = { slow = "build/seq_tile/abstract/seq_tile_WC.lib", typical = "build/seq_tile/abstract/seq_tile_TC.lib", fast = "build/seq_tile/abstract/seq_tile_BC.lib" }
 
 # Scan ports: the tester's share of the period in each mode
 [[timing.port]]

@@ -8,6 +8,9 @@ package seq_programs_pkg;
 
   localparam int SCRATCH = 15;
 
+  // Entries of each event queue, as the tile is built
+  localparam int QUEUE_DEPTH = 20;
+
   // Patterns come from a fixed generator, because gate-level runs reseed $urandom.
   class pattern_source;
     logic [31:0] state;
@@ -191,8 +194,8 @@ package seq_programs_pkg;
   // ------------------------------------------------------------------------
 
   localparam int QUEUE_FIRST_STAMP = 40;
-  localparam int QUEUE_PRELOAD     = 15;
-  localparam int QUEUE_EVENTS      = 20;
+  localparam int QUEUE_PRELOAD     = QUEUE_DEPTH - 1;
+  localparam int QUEUE_EVENTS      = QUEUE_DEPTH + 4;
 
   function automatic rv32e_program queue_fill_program(logic [15:0] codeword);
     rv32e_program p;
@@ -335,7 +338,7 @@ package seq_programs_pkg;
   // Halt cases
   // ------------------------------------------------------------------------
 
-  localparam int HALT_STORES = 17;
+  localparam int HALT_STORES = QUEUE_DEPTH + 1;
 
   function automatic rv32e_program halt_fill_program(logic [15:0] codeword);
     rv32e_program p;
@@ -764,7 +767,7 @@ package seq_programs_pkg;
   endfunction
 
   localparam int COLLISION_STAMP = 20;
-  localparam int COLLISION_FILL  = 13;
+  localparam int COLLISION_FILL  = QUEUE_DEPTH - 3;
 
   // Before the sync pulse, the queue fills with stamps T, T+1 and T+50 at its
   // head, and a late push waits for room. It goes in while T+1 leaves, and

@@ -787,7 +787,7 @@ module seq_tb;
     // fill before sync
     start_tile(0, 2'b11);
     wait_cycles(150);
-    top_model.level[0][0] = 16;
+    top_model.level[0][0] = QUEUE_DEPTH;
     check_tile(0, "queue full before sync");
 
     // back-to-back stamps
@@ -1325,14 +1325,14 @@ module seq_tb;
     top_model.running[0][0] = 1;
     top_model.running[0][1] = 1;
     wait_cycles(150);
-    top_model.level[0][0] = 16;
-    top_model.level[1][0] = 16;
+    top_model.level[0][0] = QUEUE_DEPTH;
+    top_model.level[1][0] = QUEUE_DEPTH;
     check_tile(0, "halt: both cores stalled");
     check_tile(1, "halt: stores to other devices pass a full queue");
 
     // halts cancel waiting instructions
     host_write(tile_address(0, TILE_CTRL), 2'b10);
-    while (expected[0].size() > 16)
+    while (expected[0].size() > QUEUE_DEPTH)
       void'(expected[0].pop_back());
     check_tile(0, "halt: channel 0 halted on a full queue");
     host_write(tile_address(0, TILE_CTRL), 2'b00);
@@ -1579,7 +1579,7 @@ module seq_tb;
       start_tile(t, 2'b11);
     wait_cycles(100);
     for (int t = 0; t < TILES; t++)
-      host_expect(tile_address(t, TILE_STATUS), 32'h0010_1000, "datapath: both queues full before the pulse");
+      host_expect(tile_address(t, TILE_STATUS), (QUEUE_DEPTH << 16) | (QUEUE_DEPTH << 8), "datapath: both queues full before the pulse");
     pulse_sync(sync_edge);
     wait_events_done(4000, "datapath: queue collision and register walk");
     wait_cycles(20);

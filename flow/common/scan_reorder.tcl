@@ -57,13 +57,15 @@ proc leaf_changes {order} {
     return $changes
 }
 
-# A port buffer between a port and the net it shares with other pins
+# A port buffer between a port and the net it shares with other pins. The
+# buffer and its net take different names, because SPEF writes a net's
+# nodes as NET:INDEX and a reader takes a name that is also an instance's
+# for a pin of that instance.
 proc buffer_port {block master bterm direction} {
     set net  [$bterm getNet]
-    set name "[$bterm getName]_port"
-    regsub -all {[\[\]]} $name "_" name
-    set inst [odb::dbInst_create $block $master $name]
-    set port_net [odb::dbNet_create $block $name]
+    regsub -all {[\[\]]} [$bterm getName] "_" name
+    set inst [odb::dbInst_create $block $master ${name}buffer]
+    set port_net [odb::dbNet_create $block ${name}buffered]
 
     if {$direction eq "input"} {
         foreach iterm [$net getITerms] {

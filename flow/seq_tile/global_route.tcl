@@ -5,9 +5,12 @@
 # Every cell pin is reached on M2, under the M2 rails and the grid's via
 # stacks, and the detailed router met most of its conflicts there. Global
 # routing keeps the lower layers' tracks in reserve for pin access and sends
-# the long wires up to M4 and M5, which had room to spare.
+# the long wires up to M4 and M5, which had room to spare. The vertical
+# layers keep less in reserve, because the port band at the south edge,
+# where the 64-bit fetch bus turns north, overflowed by one track on M3 and
+# M5 with 0.45 and 0.15.
 set_global_routing_layer_adjustment M2 0.6
-set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4 0.2
-set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M5 0.1
 set_global_routing_layer_adjustment M6 0.15

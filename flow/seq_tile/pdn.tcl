@@ -15,7 +15,7 @@ add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 
 # M5 straps at the south band's pitch
 # pdn_dense.tcl adds a set between these over the cores and queues.
-add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 
 # M6 straps by band
 # The core fences mark where the bands start. Straps are four times as dense

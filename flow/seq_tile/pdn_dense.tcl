@@ -5,9 +5,6 @@
 # The base grid runs its vertical M5 straps at the south band's pitch over
 # the whole tile. A second set midway between them, from the cores' band
 # north, halves the pitch over the register files and the queue arrays.
-# Each M5 strap drops a via stack to every rail of its net, which takes M3
-# and M4 tracks beside the pins, so only the M6 straps go to the quarter
-# pitch there.
 # pdngen builds straps over the whole core, so a temporary M5 obstruction
 # over the south band stops them there, as the keep-out's obstructions stop
 # every strap at the northeast corner.
@@ -23,7 +20,7 @@ pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name tile -existing
 define_pdn_grid -name dense -voltage_domains CORE
-add_pdn_stripe -grid dense -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 5.7
+add_pdn_stripe -grid dense -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 3.0
 add_pdn_connect -grid dense -layers {M2 M5}
 add_pdn_connect -grid dense -layers {M5 M6}
 pdngen

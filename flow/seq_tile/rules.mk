@@ -18,16 +18,23 @@ TILE_PARAMS   ?=
 # line. DFFHQx4 and DFFLQx4 have no scan twin.
 TILE_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
+# The platform also appends every Vt's fillers and decap cells to the fill
+# list. Plain fillers only: decap cells placed after routing can break
+# spacing to the wires already there.
+TILE_FILL      = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
+                 FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+
 # The flow's stages depend on order, so its make runs one job at a time
 TILE_ORFS      = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
                  DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK) NUM_CORES=$(NUM_CORES) \
                  TILE_RTL_FILES="$(abspath $(TILE_RTL))" VERILOG_TOP_PARAMS="$(TILE_PARAMS)" \
-                 DONT_USE_CELLS="$(TILE_DONT_USE)"
+                 DONT_USE_CELLS="$(TILE_DONT_USE)" FILL_CELLS="$(TILE_FILL)"
 TILE_OPENROAD  = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
 ASAP7_LIBS     = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 TILE_WC_LIBS   = $(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_LIBS)/asap7sc7p5t_*_$(vt)_SS_nldm_2[12]????.lib*))
 TILE_BC_LIBS   = $(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_LIBS)/asap7sc7p5t_*_$(vt)_FF_nldm_2[12]????.lib*))
+TILE_TC_LIBS   = $(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_LIBS)/asap7sc7p5t_*_$(vt)_TT_nldm_2[12]????.lib*))
 
 .PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile final-tile tile-views tile-abstract \
         ci-flow check-floorplan check-floorplan-tile
@@ -58,8 +65,7 @@ TILE_FLOORPLAN_INPUTS = flow/seq_tile/layout.mk flow/seq_tile/outline.tcl flow/s
 TILE_PLACE_INPUTS     = flow/seq_tile/layout.mk flow/seq_tile/global_place.tcl flow/common/scan_stitch.tcl \
                         flow/common/supplies.tcl
 TILE_CTS_INPUTS       = flow/seq_tile/clock.mk flow/common/post_cts.tcl flow/common/scan_reorder.tcl
-TILE_ROUTE_INPUTS     = flow/seq_tile/route.mk flow/seq_tile/global_route.tcl flow/common/grt_report.tcl \
-                        flow/common/stage_report.tcl
+TILE_ROUTE_INPUTS     = flow/seq_tile/route.mk flow/seq_tile/global_route.tcl
 
 $(TILE_KEYS)/synth.key: FORCE
 	$(call content_key,$(TILE_SYNTH_INPUTS),$(TILE_PARAMS) $(TILE_DONT_USE))
@@ -75,6 +81,9 @@ $(TILE_KEYS)/cts.key: FORCE
 
 $(TILE_KEYS)/route.key: FORCE
 	$(call content_key,$(TILE_ROUTE_INPUTS))
+
+$(TILE_KEYS)/fill.key: FORCE
+	$(call content_key,,$(TILE_FILL))
 
 # --------------------------------------------------------------------------
 # Stages
@@ -100,8 +109,11 @@ $(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_KEYS)/cts.key
 $(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb $(TILE_KEYS)/route.key
 	$(TILE_ORFS) do-5_1_grt
 
-$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb
-	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(TILE_RESULTS)/5_2_route.odb: $(TILE_RESULTS)/5_1_grt.odb
+	$(TILE_ORFS) do-5_2_route
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_2_route.odb $(TILE_KEYS)/fill.key
+	$(TILE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
 	$(TILE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
@@ -158,9 +170,9 @@ place-tile: $(TILE_REPORTS)/place_timing.rpt runs/seq_tile_placed.png
 
 cts-tile: $(TILE_REPORTS)/cts_timing.rpt
 
-route-tile: $(TILE_REPORTS)/grt_timing.rpt $(TILE_RESULTS)/5_route.odb
+route-tile: cts-tile $(TILE_REPORTS)/grt_timing.rpt $(TILE_RESULTS)/5_route.odb
 
-final-tile: $(TILE_REPORTS)/final_timing.rpt $(TILE_RESULTS)/6_final.gds runs/seq_tile_routed.png
+final-tile: route-tile $(TILE_REPORTS)/final_timing.rpt $(TILE_RESULTS)/6_final.gds runs/seq_tile_routed.png
 
 # --------------------------------------------------------------------------
 # Hand-off views
@@ -171,7 +183,7 @@ final-tile: $(TILE_REPORTS)/final_timing.rpt $(TILE_RESULTS)/6_final.gds runs/se
 # session of its own from the flow's constraints less the port drivers,
 # whose delay write_timing_model would count into every arc.
 TILE_VIEWS_DIR = $(TILE_WORK)/views
-TILE_VIEWS     = $(addprefix $(TILE_VIEWS_DIR)/seq_tile,.lef _WC.lib _BC.lib .v .spef .gds .func.sdc .shift.sdc)
+TILE_VIEWS     = $(addprefix $(TILE_VIEWS_DIR)/seq_tile,.lef _WC.lib _TC.lib _BC.lib .v .spef .gds .func.sdc .shift.sdc)
 
 $(TILE_VIEWS) &: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds
 	mkdir -p $(TILE_VIEWS_DIR)
@@ -182,6 +194,9 @@ $(TILE_VIEWS) &: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds
 	VIEW_LIBS="$(TILE_BC_LIBS)" VIEW_DB=$< VIEW_SPEF=$(TILE_RESULTS)/6_final.spef SCAN_EN_FREE=1 \
 	VIEW_SDC=$(TILE_VIEWS_DIR)/views.sdc VIEW_LIB=$(TILE_VIEWS_DIR)/seq_tile_BC.lib \
 	    $(TILE_OPENROAD) flow/common/views.tcl > $(TILE_LOGS)/views_BC.log 2>&1
+	VIEW_LIBS="$(TILE_TC_LIBS)" VIEW_DB=$< VIEW_SPEF=$(TILE_RESULTS)/6_final.spef SCAN_EN_FREE=1 \
+	VIEW_SDC=$(TILE_VIEWS_DIR)/views.sdc VIEW_LIB=$(TILE_VIEWS_DIR)/seq_tile_TC.lib \
+	    $(TILE_OPENROAD) flow/common/views.tcl > $(TILE_LOGS)/views_TC.log 2>&1
 	cp $(TILE_RESULTS)/6_final.v $(TILE_VIEWS_DIR)/seq_tile.v
 	cp $(TILE_RESULTS)/6_final.spef $(TILE_VIEWS_DIR)/seq_tile.spef
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS_DIR)/seq_tile.gds
@@ -201,15 +216,16 @@ TILE_ABSTRACT_FILES = $(addprefix $(TILE_ABSTRACT)/seq_tile,.lef _WC.lib _BC.lib
 ifneq ($(wildcard $(TILE_RESULTS)/6_final.odb),)
 $(TILE_ABSTRACT_FILES) &: $(TILE_VIEWS)
 	mkdir -p $(TILE_ABSTRACT)
-	cp $(addprefix $(TILE_VIEWS_DIR)/seq_tile,.lef _WC.lib _BC.lib) $(TILE_ABSTRACT)/
+	cp $(addprefix $(TILE_VIEWS_DIR)/seq_tile,.lef _WC.lib _TC.lib _BC.lib) $(TILE_ABSTRACT)/
 else
 $(TILE_ABSTRACT_FILES) &: $(TILE_RESULTS)/3_place.odb
 	grep -v set_driving_cell $(TILE_RESULTS)/3_place.sdc > $(TILE_RESULTS)/3_9_abstract.sdc
 	cp $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_9_abstract.odb
 	$(TILE_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_9_abstract CORNERS=WC
 	$(TILE_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_9_abstract CORNERS=BC
+	$(TILE_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_9_abstract CORNERS=TC TC_LIB_FILES="$(TILE_TC_LIBS)"
 	mkdir -p $(TILE_ABSTRACT)
-	cp $(TILE_RESULTS)/seq_tile.lef $(TILE_RESULTS)/seq_tile_WC.lib $(TILE_RESULTS)/seq_tile_BC.lib $(TILE_ABSTRACT)/
+	cp $(addprefix $(TILE_RESULTS)/seq_tile,.lef _WC.lib _TC.lib _BC.lib) $(TILE_ABSTRACT)/
 endif
 
 tile-abstract: $(TILE_ABSTRACT_FILES)

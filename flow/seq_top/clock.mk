@@ -19,5 +19,12 @@ export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE       = 8
 export CTS_CLUSTER_DIAMETER   = 20
 
+# The balance runs on a global route of its own, set up as the platform's.
+# The flow drops the routing variables in this stage, so they are passed
+# under other names.
+export BALANCE_SIGNAL_LAYERS    = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export BALANCE_CLOCK_LAYERS     = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export BALANCE_LAYER_ADJUSTMENT = 0.25
+
 # The SRAM's own 50 ps of hold is in its view at both corners
 export HOLD_SLACK_MARGIN      = 10

@@ -2,14 +2,7 @@
 # clock_balance.tcl : top registers, SRAMs and tiles onto one arrival
 # ==========================================================================
 
-# A tile's registers see the clock its insertion delay after its clk pin,
-# which the slow view gives as the minimum and maximum clock tree path. Each
-# group of sinks on one net (a register leaf, or one tile pin counted with
-# the middle of that range) is delayed by buffers until it reaches the
-# latest group at the slow corner. A delay that all groups of one side need
-# goes in once, at the root of the registers or of the tile trunk.
-
-set block [ord::get_db_block]
+set block          [ord::get_db_block]
 set corner         WC
 set trim_threshold 10.0
 set trim_master    BUFx4_ASAP7_75t_L
@@ -19,6 +12,9 @@ set max_rounds     20
 # --------------------------------------------------------------------------
 # Tile insertion delay from the slow view
 # --------------------------------------------------------------------------
+# A tile's registers see the clock between the minimum and maximum clock
+# tree path after its clk pin. Its pin is balanced with the middle of that
+# range.
 proc tile_insertion {library} {
   set file [open $library]
   set text [read $file]
@@ -149,9 +145,12 @@ proc delay_pins {master iterms} {
 # --------------------------------------------------------------------------
 # Balance
 # --------------------------------------------------------------------------
+# Each group of sinks on one net, a register leaf or one tile pin, is
+# delayed by buffers until it reaches the latest group at the slow corner.
+
 # {group arrival} of every group on clk
 proc group_arrivals {block corner tile_offset} {
-  estimate_parasitics -placement
+  estimate_parasitics -global_routing
   sta::worst_slack_cmd max
   set arrivals {}
   foreach group [sink_groups $block] {
@@ -177,6 +176,16 @@ proc least_needed {arrivals target side} {
 
 set tile_root [[$block findInst clk_tile_root] findITerm A]
 set inserted  0
+
+# The placement estimate misses the detours and vias of long clock wires by
+# up to 70 ps across the spine, so the balance works on a global route: its
+# own after the tree, the flow's after global routing. Each buffer that it
+# inserts is routed incrementally with its nets.
+if {![grt::have_routes]} {
+  set_routing_layers -signal $::env(BALANCE_SIGNAL_LAYERS) -clock $::env(BALANCE_CLOCK_LAYERS)
+  set_global_routing_layer_adjustment $::env(BALANCE_SIGNAL_LAYERS) $::env(BALANCE_LAYER_ADJUSTMENT)
+  global_route -congestion_iterations 30
+}
 
 # A delay common to a whole side goes in at its root, one buffer at a time
 for {set round 1} {$round <= $max_rounds} {incr round} {

@@ -114,6 +114,9 @@ proc out {file line} {
   puts $file $line
 }
 
+set sources {cts "placement estimate" grt "global routes" final "extracted SPEF"}
+out $report [format "%-34s %s" parasitics [dict get $sources $stage]]
+
 set worst 0.0
 foreach corner {WC BC} {
   lassign [tile_insertion [lsearch -inline $::env(SKEW_${corner}_LIBS) *seq_tile*]] tile_min tile_max

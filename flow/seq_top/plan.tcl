@@ -12,6 +12,11 @@ set ::plan_row_height   0.27
 set ::plan_site_width   0.054
 set ::plan_pin_margin   1.0
 
+# Sites (0.054 um), M3 tracks (0.036) and M5 tracks (0.048) coincide every
+# 0.432 um. A tile column placed off that grid left a tile's M5 pin between
+# the top's tracks, with no access point (DRT-0073).
+set ::plan_column_grid  0.432
+
 # --------------------------------------------------------------------------
 # Layout from the macro sizes
 # --------------------------------------------------------------------------
@@ -30,8 +35,9 @@ proc plan_layout {tile_width tile_height ram_width ram_height imem_center} {
   set spine_top    [expr {$spine_bottom + $spine_height}]
   set ram_y        [expr {$spine_bottom + ($spine_height - $ram_height) / 2}]
 
-  set pitch [expr {$tile_width + $::plan_tile_channel}]
-  dict set plan die_width  [expr {ceil((4 * $tile_width + 3 * $::plan_tile_channel) / $site - 1e-6) * $site}]
+  set grid  $::plan_column_grid
+  set pitch [expr {ceil(($tile_width + $::plan_tile_channel) / $grid - 1e-6) * $grid}]
+  dict set plan die_width  [expr {ceil((3 * $pitch + $tile_width) / $site - 1e-6) * $site}]
   dict set plan die_height [expr {ceil(($spine_top + $tile_height) / $row - 1e-6) * $row}]
   dict set plan spine      [list $spine_bottom $spine_top]
 

@@ -77,7 +77,11 @@ foreach name $::sram_clock_pins {
   utl::info FLW 64 [format "%s/clk beside %s, %.1f um away" $name [$nearest getName] \
     [expr {$distance / double([$block getDbUnitsPerMicron])}]]
 }
+
+# Cells made here, and their supply pins, leave the estimates stale, which
+# the resizer's commands refuse (EST-0104) until they are made again.
 global_connect
+estimate_parasitics -placement
 
 # --------------------------------------------------------------------------
 # Balance on the built tree
@@ -85,6 +89,7 @@ global_connect
 set_propagated_clock [all_clocks]
 source $flow_dir/clock_balance.tcl
 global_connect
+estimate_parasitics -placement
 
 # Port budgets count from the mean clock arrival at the registers, which
 # exists only once the tree is built and balanced. The constraints are read
@@ -92,7 +97,7 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 
 # --------------------------------------------------------------------------
 # Repair

@@ -50,7 +50,9 @@ proc out {file line} {
 # --------------------------------------------------------------------------
 # Slack at both corners
 # --------------------------------------------------------------------------
+set sources {cts "placement estimate" grt "global routes" final "extracted SPEF"}
 out $report [format "%-26s %s" constraints [file tail $::env(REPORT_SDC)]]
+out $report [format "%-26s %s" parasitics [dict get $sources $stage]]
 foreach corner {WC BC} {
   out $report [format "%-26s %8.1f ps" "setup WNS ($corner)" [sta::worst_slack -max -scene $corner]]
   out $report [format "%-26s %8.1f ps" "setup TNS ($corner)" [sta::total_negative_slack -max -scene $corner]]

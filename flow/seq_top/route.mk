@@ -18,4 +18,4 @@ export ADDITIONAL_GDS = $(TILE_GDS)
 # --------------------------------------------------------------------------
 # Global route
 # --------------------------------------------------------------------------
-export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_parasitics.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_balance.tcl

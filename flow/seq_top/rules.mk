@@ -42,7 +42,7 @@ TOP_FLOORPLAN_INPUTS := $(addprefix $(TOP_FLOW)/,layout.mk plan.tcl outline.tcl 
                         $(addprefix $(TOP_ROOT)/flow/common/,scan_replace.tcl parasitics.tcl)
 TOP_PLACE_INPUTS     := $(TOP_FLOW)/layout.mk $(TOP_FLOW)/scan_stitch.tcl $(TOP_ROOT)/flow/common/supplies.tcl
 TOP_CTS_INPUTS       := $(addprefix $(TOP_FLOW)/,clock.mk pre_cts.tcl post_cts.tcl tile_trunk.tcl clock_balance.tcl)
-TOP_ROUTE_INPUTS     := $(addprefix $(TOP_FLOW)/,route.mk grt_parasitics.tcl)
+TOP_ROUTE_INPUTS     := $(addprefix $(TOP_FLOW)/,route.mk grt_balance.tcl clock_balance.tcl)
 
 # A stage runs again when the content of its inputs changes, never on a
 # date alone: each stamp holds a hash of the stage's inputs and the stamp

@@ -2,18 +2,9 @@
 # tile_trunk.tcl : balanced clock trunk to the tiles' clk pins
 # ==========================================================================
 
-# The tiles' clk pins face the spine in pairs, one pair per column. A root
-# buffer at the clk port drives a binary tree along the middle of the spine:
-# one buffer between the two column pairs of each half, and one buffer per
-# column in the mux column between its two SRAMs, which drives both tiles
-# of the column. Wires of one level have equal length, so the tree is
-# balanced by its shape and only the trim after it sets the arrival.
-
-set block  [ord::get_db_block]
-set micron [expr {double([$block getDbUnitsPerMicron])}]
-set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-
-# Longest wire that one trunk buffer drives, in um
+set block         [ord::get_db_block]
+set micron        [expr {double([$block getDbUnitsPerMicron])}]
+set trunk_master  [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set repeater_span 100.0
 
 proc add_clock_buffer {block master name input x y} {
@@ -28,7 +19,7 @@ proc add_clock_buffer {block master name input x y} {
   return $output
 }
 
-# Repeaters every repeater_span along a straight wire
+# A straight wire with a repeater every repeater_span um
 proc add_clock_wire {block master name input x0 y0 x1 y1 span} {
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   set count  [expr {int(ceil($length / $span))}]
@@ -93,6 +84,11 @@ set root [add_clock_buffer $block $trunk_master clk_tile_root $clock_net $root_x
 # --------------------------------------------------------------------------
 # Trunk, halves and columns
 # --------------------------------------------------------------------------
+# The tiles' clk pins face the spine in pairs, one pair per column. The
+# trunk runs along the middle of the spine to one buffer between the two
+# columns of each half, and on to one buffer per column in its mux column,
+# which drives both tiles. Wires of one level have equal length, so the tree
+# is balanced by its shape, and the balance after it sets the arrival.
 set center_x [expr {([lindex $column_x 0] + [lindex $column_x 3]) / 2}]
 set trunk [add_clock_wire $block $trunk_master clk_tile_trunk $root $root_x $port_y $center_x $middle $repeater_span]
 

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module seq_tile #(
-  parameter int QUEUE_DEPTH = 16
+  parameter int QUEUE_DEPTH = 20
 ) (
   input  logic        clk,
   input  logic        rst_n,

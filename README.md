@@ -59,14 +59,22 @@ The test command, which CI runs, is
 
     make -j3 --output-sync=target ci
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels (with
-the planted SRAM fault at the top), the tile's flow through global
-placement with its constraint and supply checks, the tile's early sign-off
-run and the floorplan check. Other targets:
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both
+levels (with the planted SRAM fault at the top), the tile's flow through
+global placement with its constraint and supply checks, the early sign-off
+run of the tile on its placed database and of the top on its synthesized
+netlist, the floorplan check, the self-test of the project's own checks and
+the four-state reset simulation. Other targets are listed in the following
+table.
 
 | Target | Result |
 |---|---|
+| `make` | both levels to GDS and the hand-off views |
+| `make signoff` | the whole sign-off of the tile, then the top, and the project's own checks |
 | `make place-tile`, `make place-top` | each level through placement |
+| `make final-tile`, `make final-top` | each level routed, filled and streamed to GDS |
+| `make tile-views`, `make top-views` | LEF, Liberty per corner, netlist, SPEF, GDS and SDC |
+| `make own-checks` | the project's own checks on the final data |
 | `make tile-abstract` | LEF and Liberty of the tile for the top |
 | `make check-floorplan` | floorplan and scan targets of both levels |
 | `make bump-sources-top` | the top's bump feed points for sign-off |
