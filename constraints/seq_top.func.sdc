@@ -77,10 +77,13 @@ set_output_delay {*}$core_outside -max $scan_outside [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0             [get_ports {scan_out[*]}]
 
 # scan_in[0] reaches the host_clk flops at the head of chain 0 only through
-# their scan inputs, which this mode never selects. The crossing bound
-# below would count that path from the core clock's mean arrival, and
-# shift mode times it at its own period.
-set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks host_clk]
+# their scan inputs, which this mode never selects, and shift mode times it
+# at its own period. The core period would count that path from the core
+# clock's mean arrival, which no repair can meet, so it gets one host
+# period here and no hold check.
+set_max_delay $host_period -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks host_clk]
+# The scan input has no hold relationship with host_clk in this mode
+set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks host_clk]
 
 # --------------------------------------------------------------------------
 # Host port (host_clk)

@@ -43,6 +43,38 @@ modes      = ["shift"]
 input_pct  = [0, 40]
 output_pct = [0, 40]
 
+# Clock-domain crossings of the host bridge
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.forwarded", "u_bridge.core_side_ack"]
+reason = "four-phase request and acknowledge, each through a sync_2ff into the other clock's domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.host_write", "u_bridge.host_address", "u_bridge.host_write_data"]
+to     = ["u_bridge.access_write", "u_bridge.access_address", "u_bridge.access_write_data"]
+reason = "held by the handshake from before the request until its acknowledge, and captured by a clock gate that the synchronized request enables"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.read_data"]
+to     = ["u_bridge.host_rdata"]
+reason = "held from the access's completion until the next request, and loaded in the host domain on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.stage1_q"]
+modes  = ["func"]
+reason = "the asynchronous core reset enters only its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["host_rst_n"]
+to     = ["u_host_reset.stage1_q"]
+modes  = ["func"]
+reason = "the asynchronous host reset enters only its synchronizer"
+
 [[allow]]
 what   = "latch"
 names  = ["*lockup*"]

@@ -26,5 +26,7 @@ export BALANCE_SIGNAL_LAYERS    = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export BALANCE_CLOCK_LAYERS     = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export BALANCE_LAYER_ADJUSTMENT = 0.25
 
-# The SRAM's own 50 ps of hold is in its view at both corners
-export HOLD_SLACK_MARGIN      = 10
+# The SRAM's own 50 ps of hold is in its view at both corners. Routed
+# parasitics took up to 12 ps of hold slack from the global-route estimate,
+# so repair aims 20 ps above the limit.
+export HOLD_SLACK_MARGIN      = 20

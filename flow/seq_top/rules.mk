@@ -53,7 +53,7 @@ define top_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-$(TOP_STAMPS)/synth: FORCE
+$(TOP_STAMPS)/synth: $(TOP_TILE_VIEWS) FORCE
 	@for view in $(TOP_TILE_VIEWS); do test -f "$$view" || { echo "missing tile view $$view"; exit 1; }; done
 	$(call top_stamp,$@,$(TOP_SYNTH_INPUTS),,$(TOP_DONT_USE))
 
