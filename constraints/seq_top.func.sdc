@@ -76,14 +76,14 @@ set_input_delay  {*}$core_outside -min 0             [get_ports {scan_en scan_in
 set_output_delay {*}$core_outside -max $scan_outside [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0             [get_ports {scan_out[*]}]
 
-# scan_in[0] reaches the host_clk flops at the head of chain 0 only through
-# their scan inputs, which this mode never selects, and shift mode times it
-# at its own period. The core period would count that path from the core
-# clock's mean arrival, which no repair can meet, so it gets one host
-# period here and no hold check.
-set_max_delay $host_period -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks host_clk]
-# The scan input has no hold relationship with host_clk in this mode
-set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks host_clk]
+# scan_out[0] follows the host_clk flops at the end of chain 0 through the
+# scan path alone, which this mode never uses, and shift mode times it at
+# its own period. The core period would count that path against the core
+# clock's mean arrival, which no repair can meet, so it gets one host period
+# here and no hold check.
+set_max_delay $host_period -ignore_clock_latency -from [get_clocks host_clk] -to [get_ports {scan_out[0]}]
+# The scan output has no hold relationship with host_clk in this mode
+set_false_path -hold -from [get_clocks host_clk] -to [get_ports {scan_out[0]}]
 
 # --------------------------------------------------------------------------
 # Host port (host_clk)

@@ -96,6 +96,6 @@ set_false_path -hold -from [get_ports host_rst_n]
 # --------------------------------------------------------------------------
 # The functional crossings from host_clk reach the data inputs of the core
 # synchronizers, which scan flops ignore while scan_en is high. The chain
-# itself crosses through the host lockup latch, which opens half a shift
-# period after the host_clk edge, so its hold holds by far without a check.
+# crosses the other way, from clk into the host_clk flops through a lockup
+# latch, and keeps its hold check.
 set_false_path -hold -from [get_clocks host_clk] -to [get_clocks clk]

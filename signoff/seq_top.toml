@@ -84,7 +84,7 @@ reason = "lockup latches join the tiles' scan chains to the top's"
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched after placement"
+reason = "scan chains are stitched after placement, with the top's flops behind each tile's last chain"
 
 # A stuck bit in the SRAM model must fail the BIST run
 [[fault]]

@@ -3,11 +3,12 @@
 # ==========================================================================
 
 # The RTL joins scan_in[k] to tile k's first chain and tile k's last chain
-# to scan_out[k]. The top's own scan flops go ahead of tile k, in the chain
-# whose tile is nearest, and a low-transparent lockup latch sits between the
-# top's last flop and the tile, whose clock arrives at a different time. A
-# chain without top flops runs from its port straight into the tile.
-# The host_clk flops head chain 0 behind a lockup latch of their own.
+# to scan_out[k]. The top's own scan flops go behind tile k, in the chain
+# whose tile is nearest, so that every tile input stays as the RTL has it.
+# A low-transparent lockup latch on clk follows the tile's last chain, whose
+# clock arrives at a different time. The host_clk flops end chain 0 behind
+# a lockup latch of their own, and a synchronizer's first stage never ends
+# it. A chain without top flops runs from the tile straight to its port.
 
 set block [ord::get_db_block]
 set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
@@ -110,41 +111,68 @@ foreach inst [$block getInsts] {
 }
 
 # --------------------------------------------------------------------------
-# Stitch, west to east towards each tile's first chain
+# Stitch from each tile's last chain towards the ports at the west end
 # --------------------------------------------------------------------------
-set stitched 0
-dict for {index tile} $tiles {
-  set tile_in [$tile findITerm "scan_in\[0\]"]
-  set previous [$tile_in getNet]
-  $tile_in disconnect
-  lassign [$tile_in getAvgXY] -> pin_x pin_y
-
-  if {$index == 0 && [llength $host_segment]} {
-    foreach flop [lsort -integer -index 1 $host_segment] {
-      set inst [lindex $flop 0]
-      [$inst findITerm SI] connect $previous
-      set previous [output_net $block [$inst findITerm QN]]
-      incr stitched
-    }
-    lassign [[lindex [lsort -integer -index 1 $host_segment] end 0] getLocation] x y
-    set previous [add_lockup $block $lockup_master scan_lockup_host host_clk $previous $x $y]
-  }
-
-  set segment {}
-  if {[dict exists $segments $index]} {
-    set segment [lsort -integer -index 1 [dict get $segments $index]]
-  }
-  foreach flop $segment {
+proc chain_flops {block previous flops} {
+  upvar stitched stitched
+  foreach flop $flops {
     set inst [lindex $flop 0]
     [$inst findITerm SI] connect $previous
     set previous [output_net $block [$inst findITerm QN]]
     incr stitched
   }
+  return $previous
+}
 
+# East to west, with synchronizer first stages at the head of a segment so
+# that none of them ends a chain
+proc chain_order {flops} {
+  set first {}
+  set rest  {}
+  foreach flop [lsort -integer -decreasing -index 1 $flops] {
+    if {[string match *stage1* [[lindex $flop 0] getName]]} {
+      lappend first $flop
+    } else {
+      lappend rest $flop
+    }
+  }
+  return [concat $first $rest]
+}
+
+set stitched 0
+dict for {index tile} $tiles {
+  set tile_out [$tile findITerm "scan_out\[3\]"]
+  set port_net [$tile_out getNet]
+  $tile_out disconnect
+  set previous [odb::dbNet_create $block "[$tile getName]_scan_out"]
+  $tile_out connect $previous
+  lassign [$tile_out getAvgXY] -> pin_x pin_y
+
+  set segment {}
+  if {[dict exists $segments $index]} {
+    set segment [chain_order [dict get $segments $index]]
+  }
   if {[llength $segment] || ($index == 0 && [llength $host_segment])} {
     set previous [add_lockup $block $lockup_master "scan_lockup_$index" clk $previous $pin_x $pin_y]
   }
-  $tile_in connect $previous
-  utl::info FLW 41 "scan_stitch: chain $index holds [llength $segment] top flops ahead of [$tile getName]"
+  set previous [chain_flops $block $previous $segment]
+
+  if {$index == 0 && [llength $host_segment]} {
+    set host_order [chain_order $host_segment]
+    lassign [[lindex $host_order 0 0] getLocation] x y
+    set previous [add_lockup $block $lockup_master scan_lockup_host clk $previous $x $y]
+    set previous [chain_flops $block $previous $host_order]
+  }
+
+  # The port and whatever buffers it move from the tile onto the chain's end
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $previous
+  }
+  foreach bterm [$port_net getBTerms] {
+    $bterm connect $previous
+  }
+  odb::dbNet_destroy $port_net
+  utl::info FLW 41 "scan_stitch: chain $index holds [llength $segment] top flops behind [$tile getName]"
 }
 utl::info FLW 42 "scan_stitch: $stitched top flops stitched, [llength $host_segment] of them on host_clk"
