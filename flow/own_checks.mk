@@ -143,6 +143,22 @@ own-feedback:
 	    --limit $(OWN_FEEDBACK_CYCLES)
 
 # --------------------------------------------------------------------------
+# Drop maps of the sign-off runs
+# --------------------------------------------------------------------------
+
+OWN_TILE_SIGNOFF ?= $(OWN_SIGNOFF)/seq_tile
+OWN_TOP_SIGNOFF  ?= $(OWN_SIGNOFF)/seq_top
+OWN_IR_LEVELS    ?= seq_tile seq_top
+OWN_IR_RAILS     := VDD=0.7 VSS=0
+
+.PHONY: own-ir-maps
+
+own-ir-maps:
+	python3 $(OWN_SCRIPTS)/ir_map.py --rails $(OWN_IR_RAILS) --out $(PROJECT_ROOT)/runs \
+	    $(if $(filter seq_tile,$(OWN_IR_LEVELS)),--level seq_tile $(OWN_TILE_SIGNOFF)) \
+	    $(if $(filter seq_top,$(OWN_IR_LEVELS)),--level seq_top $(OWN_TOP_SIGNOFF))
+
+# --------------------------------------------------------------------------
 # Each check on a bad input
 # --------------------------------------------------------------------------
 
@@ -153,7 +169,8 @@ OWN_EXPECT   := $(OWN_SCRIPTS)/expect_fail.sh
         own-selftest-skew own-selftest-flat own-selftest-ir-sum own-selftest-feedback
 
 own-check-selftest: own-selftest-scan own-selftest-xreset own-selftest-slvt own-selftest-util \
-                    own-selftest-skew own-selftest-flat own-selftest-ir-sum own-selftest-feedback
+                    own-selftest-skew own-selftest-flat own-selftest-ir-sum own-selftest-feedback \
+                    own-selftest-ir-map
 
 own-selftest-scan:
 	$(OWN_EXPECT) own-scan "chain 1" python3 $(OWN_SCRIPTS)/scan_shift.py --top scan_fixture --chains 2 \
@@ -214,3 +231,21 @@ own-selftest-ir-sum:
 own-selftest-feedback:
 	$(OWN_EXPECT) own-feedback "over" python3 $(OWN_SCRIPTS)/feedback.py --log $(OWN_CASES)/feedback_slow.log \
 	    --limit $(OWN_FEEDBACK_CYCLES)
+
+# A bad voltage file must stop the maps before any picture is written
+OWN_IR_MAP_WORK := $(OWN_SELFTEST)/ir_map
+
+.PHONY: own-selftest-ir-map
+
+own-selftest-ir-map:
+	rm -rf $(OWN_IR_MAP_WORK)
+	mkdir -p $(OWN_IR_MAP_WORK)/truncated/ir $(OWN_IR_MAP_WORK)/empty/ir
+	cp $(OWN_CASES)/ir_map_bad_truncated.csv $(OWN_IR_MAP_WORK)/truncated/ir/VDD.voltage.csv
+	cp $(OWN_CASES)/ir_map_bad_empty.csv $(OWN_IR_MAP_WORK)/empty/ir/VDD.voltage.csv
+	$(OWN_EXPECT) own-ir-maps "line 5 has 4 fields" python3 $(OWN_SCRIPTS)/ir_map.py --rails VDD=0.7 \
+	    --level truncated $(OWN_IR_MAP_WORK)/truncated --out $(OWN_IR_MAP_WORK)/out
+	$(OWN_EXPECT) own-ir-maps "no nodes" python3 $(OWN_SCRIPTS)/ir_map.py --rails VDD=0.7 \
+	    --level empty $(OWN_IR_MAP_WORK)/empty --out $(OWN_IR_MAP_WORK)/out
+	$(OWN_EXPECT) own-ir-maps "cannot open" python3 $(OWN_SCRIPTS)/ir_map.py --rails VDD=0.7 \
+	    --level missing $(OWN_IR_MAP_WORK)/missing --out $(OWN_IR_MAP_WORK)/out
+	@test ! -e $(OWN_IR_MAP_WORK)/out || { echo "SELFTEST FAIL own-ir-maps: wrote $(OWN_IR_MAP_WORK)/out from a bad input"; exit 1; }

@@ -32,6 +32,13 @@ load_ff    = 10
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# The tile's registers are at most 10 bits wide, and the register port
+# ignores the upper bits of a write
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no tile register has a bit above 9, and writes to unnamed bits have no effect (Sialkota-SEQ sequencer: interface datasheet, section 4)"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

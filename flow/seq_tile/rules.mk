@@ -85,6 +85,9 @@ $(TILE_KEYS)/route.key: FORCE
 $(TILE_KEYS)/fill.key: FORCE
 	$(call content_key,,$(TILE_FILL))
 
+$(TILE_KEYS)/eco.key: FORCE
+	$(call content_key,flow/seq_tile/eco.tcl flow/seq_tile/global_route.tcl constraints/seq_tile.func.sdc)
+
 # --------------------------------------------------------------------------
 # Stages
 # --------------------------------------------------------------------------
@@ -112,8 +115,23 @@ $(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb $(TILE_KEYS)/route.key
 $(TILE_RESULTS)/5_2_route.odb: $(TILE_RESULTS)/5_1_grt.odb
 	$(TILE_ORFS) do-5_2_route
 
-$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_2_route.odb $(TILE_KEYS)/fill.key
-	$(TILE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+$(TILE_RESULTS)/5_3_fillcell.odb: $(TILE_RESULTS)/5_2_route.odb $(TILE_KEYS)/fill.key
+	$(TILE_ORFS) do-5_3_fillcell
+
+# Slew and setup repair on the routed database, with its own extraction
+$(TILE_RESULTS)/5_4_eco.odb: $(TILE_RESULTS)/5_3_fillcell.odb $(TILE_KEYS)/eco.key
+	ECO_DB=$< ECO_OUT=$@.partial ECO_SPEF=$(TILE_RESULTS)/5_4_eco.spef ECO_SDC=constraints/seq_tile.func.sdc \
+	ECO_WC_LIBS="$(TILE_WC_LIBS)" ECO_BC_LIBS="$(TILE_BC_LIBS)" ECO_LAYERS=M2-M6 ECO_FILL="$(TILE_FILL)" \
+	ECO_DRC_REPORT=$(TILE_REPORTS)/5_4_eco_drc.rpt SCAN_EN_FREE=1 FLOW_COMMON=$(PROJECT_ROOT)/flow/common \
+	TILE_FLOW=$(PROJECT_ROOT)/flow/seq_tile PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	    $(TILE_OPENROAD) flow/seq_tile/eco.tcl > $(TILE_LOGS)/5_4_eco.log 2>&1
+	grep "FLW-090" $(TILE_LOGS)/5_4_eco.log
+	mv $@.partial $@
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_4_eco.odb
+	cp $< $@
+	$(TILE_ORFS) do-5_route.sdc
 
 $(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
 	$(TILE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

@@ -1,0 +1,115 @@
+.. ==========================================================================
+.. tile_route.rst : clock tree, routing and views of the tile
+.. ==========================================================================
+
+=====================================================
+Run record: clock tree, routing and views of the tile
+=====================================================
+
+1. Run
+======
+
+``make final-tile`` took the tile at ``QUEUE_DEPTH`` 20 from synthesis to
+GDS with 8 threads: scan replacement, outline at 60% and 1.25:1, power grid
+with the denser straps over the cores and queues, placement, the clock tree
+with timing repair after it on the constraints read again, global and
+detailed routing, fill and the stream. Figures are at SS (WC) and FF (BC) in
+mode ``func``.
+
+2. Global route overflow at the port band
+=========================================
+
+The first global route ended with a small overflow and stopped the flow::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M3              164424        114029           69.35%             0 /  1 /  2
+   M4              191038        102118           53.45%             0 /  1 /  1
+   M5              194409         87282           44.90%             0 /  1 /  5
+   Total           762607        377815           49.54%             0 /  3 /  8
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Every overflowing cell of the congestion report lay in one row at
+y = 5.7 to 6.3 um, in the port band, where the fetch bus and the feedback
+inputs turn north from the south edge (``imem_rdata``, ``pair_data``,
+``meas_result``, ``push_stamp``). Each was one track over on a vertical
+layer, with the adjustments of 0.45 on M3 and 0.15 on M5. The adjustments
+were lowered to 0.35 and 0.10. The second global route had no overflow, with
+M3 at 63% and M5 at 38% of the resources, and the clock tree and placement
+were kept.
+
+3. Routed tile
+==============
+
+Detailed routing took 2 h 45 min of the run's 3 h 6 min on 8 threads. The
+first pass left 13,779 violations, most of them end-of-line keep-outs and
+spacing on M2 and M3 beside the grid's via stacks, and the router then
+needed three full passes of about 35 minutes each (2,503, 1,947 and 64
+violations) before its later passes cleared the rest::
+
+   [INFO DRT-0199]   Number of violations = 13779.
+   [INFO DRT-0199]   Number of violations = 2503.
+   [INFO DRT-0199]   Number of violations = 1947.
+   [INFO DRT-0199]   Number of violations = 64.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The flow's own report of the routed tile read as follows.
+
+.. code-block:: text
+
+   setup WNS (WC)               -2.3 ps
+   setup TNS (WC)               -5.6 ps
+   hold WNS (BC)                17.5 ps
+   clock skew (WC)              28.7 ps (5160 registers, arrival 234.4 to 263.1 ps)
+   clock skew (BC)              25.5 ps (5160 registers, arrival 140.0 to 165.5 ps)
+   logic cells                  32998
+   utilization                  68.2%
+   SLVT cells                   6666 (20.2%)
+
+The three failing endpoints lie in the cores' next-PC and bypass logic
+(``u_core1/u_fetch_buffer/decode_pc[7]`` from ``u_core1/ex_a_value[9]``,
+``u_core0/ex_b_value[16]``).
+
+4. Sign-off of the routed tile
+==============================
+
+The whole sign-off run of the routed tile (``signoff run
+signoff/seq_tile.toml``) passed 24 checks, among them equiv, rtl, gatesim,
+crossings, grid, routing, DRC, LVS, power and IR, and failed three::
+
+   FAIL  structure    4 of 6 items passed
+         fail unread_input: 22 unread inputs not listed ...: reg_wdata[10], ...
+         fail drivers: 1 nets with drivers that can fight ...: scan_out[3]
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 242 pins over; worst u_queue1/_5951_/C 0.4308 ns (at most 0.32)
+   FAIL  slack        29 of 30 items passed
+         fail setup/func/SS: -0.002325 ns (at least 0) ...; 3 of 10398 endpoints miss
+
+The static drop was 1.38 mV on VDD and 1.34 mV on VSS (0.198% of 0.7 V,
+against the tile's share of 0.5%) at 3.46 mW of workload power. The flow
+had repaired slew with no margin, and the routed wires of the queues' read
+selects then ran up to 35% over the limit. The unread inputs are the bits
+of ``reg_wdata`` above 9, which no tile register has, and they are now
+listed with that reason. The second driver of ``scan_out[3]`` was a net
+that kept the port's name after the scan reordering put a buffer between
+the port and the net, so that the written netlist carried two nets called
+``scan_out[3]``.
+
+5. ECO on the routed tile
+=========================
+
+``flow/seq_tile/eco.tcl`` is a stage of its own between the fill cells and
+the final report. On the routed database with its own extraction it
+repairs slew and capacitance with 20% in reserve, setup with a margin of
+10 ps and hold with 20 ps, legalizes, destroys the wires of every net whose
+pins changed or moved, and routes them again. It then renames every net
+that carries a port's name without that port. Its repair read::
+
+   [INFO FLW-0901] before: setup WNS -9.0 ps, hold WNS 17.5 ps, 244 slew and 0 capacitance violations
+   [INFO RSZ-0038] Inserted 146 buffers in 117 nets.
+   [INFO RSZ-0032] Inserted 75 hold buffers.
+   [INFO FLW-0902] eco: 2774 nets routed again
+
+The ECO's detailed routing had not finished when this record was written,
+and no figure after the ECO is claimed here.
+

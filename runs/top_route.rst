@@ -1,0 +1,143 @@
+.. ==========================================================================
+.. top_route.rst : clock tree, routing and layout runs of the top
+.. ==========================================================================
+
+==========================================
+Sialkota-SEQ top: clock tree and routing
+==========================================
+
+The top ``seq_top`` was taken from placement through the clock tree, global
+and detailed routing, fill and the stream in the runs below. Figures are at
+SS (WC) and FF (BC) in mode ``func`` unless stated. Figures that rest on the
+tile's Liberty view and on the SRAM's typical-only view are estimates.
+
+1. Runs
+=======
+
+The runs that decided something are listed in the following table.
+
+=============================  ==========  =====================================================
+Run                            Stage       Outcome
+=============================  ==========  =====================================================
+stock tree (earlier build)     clock tree  tiles 1.3 to 2.6 ns late, 1,961 hold buffers, RSZ-0060
+trial on the placed tile view  clock tree  balance aimed at 2,650 ps, unusable (section 3)
+trial on the tile's tree view  global rt.  DRT-0073 at two tile pins (section 4)
+trial, columns on the grid     routed      0 violations; sign-off findings of section 5
+final, on the routed tile      routing     in progress when this record was written
+=============================  ==========  =====================================================
+
+2. Stock clock tree
+===================
+
+The stock tree builder put the eight tiles and the four clock gates of the
+top on one macro tree and the top's flops on a register tree, and then
+balanced the two with delay chains::
+
+   [INFO CTS-0033] Balancing latency for clock clk
+   [INFO CTS-0036]  inserted 272 delay buffers
+
+The tiles' clk pins then arrived between 1.3 and 2.6 ns and the top's flops
+between 1.8 and 2.9 ns at SS. The tile view of the placed tile carries
+693 fF on its clk pin, which the tree drove as one load. Timing repair after
+the tree started from 1,651 failing endpoints (WNS -3,052 ps, hold
+-1,520 ps) and stopped at its buffer limit::
+
+   [INFO RSZ-0032] Inserted 1961 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+The tiles and the SRAMs are now taken off the clk net before the tree is
+built, so that the tree builder sees the top's registers alone. Afterwards
+the tiles get a trunk of their own (``tile_trunk.tcl``): a root buffer at
+the clk port, a trunk along the middle of the spine, one buffer between the
+two columns of each half and one in the mux column of each tile column,
+which drives the north and south tile. Each SRAM gets a copy of its nearest
+ungated register leaf buffer, placed at its clk pin. ``clock_balance.tcl``
+then delays each group of sinks on one net (a register leaf, an SRAM, or a
+tile pin counted with the middle of the tile's insertion delay from its
+view) until it meets the latest group at SS, first at the roots for a delay
+that a whole side needs and then group by group.
+
+3. Balance on estimates and on global routes
+============================================
+
+The balance needs the tile's insertion delay, which it reads from the tile's
+slow view. A view written from the placed tile, before its tree, has an
+unbuffered clk pin of about 690 fF and no insertion delay, so the trunk
+reached the tiles at about 2.4 ns and the balance delayed every register
+leaf towards that (``latest group 2654.3 ps``, 1,598 delay buffers). The
+trial runs that followed used a view written from the tile's clock-tree
+database instead (clk pin 11.3 fF, insertion 206 to 259 ps at SS). On it the
+balance converged in 11 root rounds and 4 trim rounds on 558.7 ps with 222
+buffers after the tree, and in 4 trim rounds with 77 more after global
+routing. At global route the trial read a chip-wide skew of 82.6 ps at SS
+and 62.4 ps at FF, setup +8.0 ps at SS and hold +9.2 ps at FF. The final
+top is balanced on the routed tile's views.
+
+4. Routing
+==========
+
+The first trial global route stopped on two tile pins::
+
+   [ERROR DRT-0073] No access point for u_tile_1/cw_data[11] (seq_tile).
+   [ERROR DRT-0073] No access point for u_tile_5/cw_data[11] (seq_tile).
+
+Tiles 1 and 5 stood at x = 100.008 um, which is 2,083.5 M5 pitches of
+0.048 um, so the tile's M5 pins fell between the top's M5 tracks. Sites
+(0.054 um), M3 tracks (0.036 um) and M5 tracks (0.048 um) coincide every
+0.432 um, and the tile columns are now placed on that grid (pitch
+100.224 um, channels 4.536 um). The trial then routed with no violation
+after 4 iterations (1,967, 320, 2, 0 violations), which also showed that
+the SRAMs' pins are reached from their mux columns (design review R7).
+
+5. Sign-off on the trial layout
+===============================
+
+The sign-off command was run on the routed trial top, for the checks that
+need no GDS, before the final run. It found the following, each mended
+before the final run.
+
+* ``crossings``: the host bridge's crossings had no ``[[crossing]]``
+  entry. The request and acknowledge are listed as synchronizers, address,
+  data and read data as qualified by them, and both resets.
+* ``constrained``: a full false path from ``scan_in`` to ``host_clk`` left
+  that crossing without a bound. It became a bound of one host period with
+  no hold check, and moved to ``scan_out[0]`` with the next change.
+* ``equiv`` and ``rtl``: eight tile inputs (``u_tile_k/scan_in[0]``)
+  differed from the RTL, because the top's flops had been stitched ahead of
+  each tile. They are now stitched behind each tile's last chain.
+* ``electrical``: 39 pins over the slew limit at SS (worst 374 ps against
+  320 ps on a 140 um net from a BUFx3 to two mux columns). Repair now keeps
+  20% of the slew and capacitance limits in reserve.
+* ``slack``: hold at FF missed by 2.3 ps on one scan path. Hold repair now
+  aims 20 ps above the limit.
+
+Structure, placement, grid, parasitics, corners, clocks, sdc, routing and
+macros passed on the trial.
+
+5. Constraints of the flow's view
+=================================
+
+The flow reads the functional constraints with ``scan_en`` free. Three
+paths there were counted from the core clock's mean arrival, which had grown
+to about 500 ps at SS with the balance onto the tiles, and no repair could
+meet them: ``scan_en`` into every scan-enable pin (-132 ps at a tile's
+``scan_en``), ``scan_en`` into the ``host_clk`` flops (-245 ps), and
+``scan_in[0]`` into the ``host_clk`` flops at the head of chain 0 (-4.7 ps).
+None of them carries a function in ``func``, and shift mode times them at
+its own period. The functional constraints now keep only the hold of
+``scan_en`` in the flow's view and hold ``scan_in`` apart from ``host_clk``
+in both. In shift mode the host bridge's request reached the data input of
+the core synchronizer with -281 ps of hold, a path that a scan flop ignores
+while ``scan_en`` is high, so that mode has no hold check from ``host_clk``
+to ``clk``. The chain crosses there through the host lockup latch, which
+opens half a shift period after the ``host_clk`` edge.
+
+6. Open items
+=============
+
+* The final top, balanced on the routed tile's views, had not finished
+  routing when this record was written, and its sign-off run is still to
+  come.
+* The top's static drop on its bumps (design review R9) and its DRC and LVS
+  were not run on the trial layout, which has no GDS of the routed tile
+  behind it.

@@ -9,35 +9,54 @@ generators. Each channel runs an RV32E core that issues codewords stamped
 with a 48-bit time into an event queue, which releases them when the tile's
 timeline reaches their stamp.
 
-![Placed top: eight tiles in two rows, SRAM pairs in the spine](runs/seq_top_placed.png)
+![Routed tile, 95.7 x 77.2 um, with the northeast keep-out](runs/seq_tile_routed.png)
 
-The design is **not signed off**. Both levels are placed at full size on
-their designed floorplans. Clock trees, routing, GDS and the whole sign-off
-run are the next work, and every open item is listed in `signoff/pending`.
-The queue depth stays at 16 entries for now, although 20 comes nearest the
-planned tile size (see `runs/tile_trial_synthesis.rst`).
+The design is **not signed off**. The tile is routed at full size with
+queue depth 20 and has had a whole sign-off run, which failed on three
+checks (listed below) that the tile's routed ECO stage addresses. The top is
+routed on the tile's views. Every open item is listed in `signoff/pending`,
+and RTL freeze is declared below.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
 measured figure, with the run and commit that gave it. Figures of the top
-rest on the SRAM's typical-only view and the tile's placed abstract, so they
+rest on the SRAM's typical-only view and the tile's timing views, so they
 are estimates.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock at SS, tile, placed | 1.176 ns, WNS >= -59 ps at placement | WNS +79 ps, TNS 0 | tile placement (c9e08c2) |
-| Core clock at SS, top, placed | 1.176 ns, WNS >= -59 ps at placement | WNS +154 ps (estimate) | top placement (99be5a7) |
-| Hold at FF | >= 0 | tile -9.8 ps with ideal clocks, before the tree | tile placement (c9e08c2) |
-| Throughput | <= 2.0 cycles per event | 2.0 | bench `workload` (cd20b7a) |
-| Feedback latency | <= 14 cycles | 13 | bench `feedback` (cd20b7a) |
-| Skew | 80 ps tile, 100 ps chip | not measured yet | |
-| Static IR drop | 3% at 1.25 x power-virus power | not measured yet | |
-| SLVT share | <= 28% of cells | tile 21.9% placed; top 37.2% of its own cells placed (open) | tile placement (c9e08c2), top placement (99be5a7) |
-| Tile outline | about 1.25:1 at 60% | 92.0 x 74.3 um, 58.6% | tile placement (c9e08c2) |
-| Channels between tiles | <= 12 um | 4.32 um | top placement (99be5a7) |
-| Tile cells | 29,000 planned | 27,913 at queue depth 16 | tile synthesis (4e7f014) |
-| Mutants caught | 26 of 30 and 14 of 20 per level | tile 30 and 20, top 29 and 20 | CI dry run (5523254) |
+| Core clock at SS, tile, routed | 1.176 ns, setup slack >= 0 | -2.3 ps on 3 of 10,398 endpoints before the ECO | tile sign-off (6a031b5) |
+| Hold at FF, tile, routed | >= 0 | +17.5 ps | tile sign-off (6a031b5) |
+| Core clock at SS, top | 1.176 ns | +8.0 ps at global route (estimate, trial on the tile's tree view) | trial top (a8656fe) |
+| Throughput | <= 2.0 cycles per event | 2.0 | bench `workload` (6d1138d) |
+| Feedback latency | <= 14 cycles | 13 | bench `feedback` (6d1138d) |
+| Skew, tile | <= 80 ps | 28.7 ps at SS, 25.5 ps at FF, routed | tile final report (6d1138d) |
+| Skew, chip-wide | <= 100 ps | 82.6 ps at SS at global route (estimate, trial) | trial top (a8656fe) |
+| Static IR drop, tile share | <= 0.5% at the workload's power | 0.198% (1.38 mV), 3.46 mW | tile sign-off (6a031b5) |
+| Static IR drop, top share | <= 1.9% | not measured yet | |
+| SLVT share | <= 28% of cells | tile 20.2% routed; top 0% (no SLVT allowed) | tile final report, trial top |
+| Tile outline | about 1.25:1 at 60% | 95.7 x 77.2 um, 58.8% at placement, 68.2% routed | tile placement (6d1138d) |
+| Channels between tiles | <= 12 um | 4.536 um | top floorplan (a8656fe) |
+| Tile cells | 29,000 planned | 29,217 at synthesis, queue depth 20 | tile synthesis (6d1138d) |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | CI (6a031b5) |
+| Mutants caught | 26 of 30 and 14 of 20 per level | tile 30 and 20, top 29 and 20 | CI (6a031b5) |
+
+The tile's first whole sign-off run passed 24 checks, DRC and LVS among
+them, and failed three: `slack` (-2.3 ps at SS on three core paths),
+`electrical` (242 pins over the 320 ps slew limit at SS, worst 431 ps in a
+queue) and `structure` (22 unread bits of `reg_wdata`, now listed, and a net
+that kept the name of the port `scan_out[3]` after a port buffer, which the
+netlist wrote as a second driver of that port). The ECO stage
+(`flow/seq_tile/eco.tcl`) repairs slew with a 20% margin and setup with a
+10 ps margin on the routed database, routes the touched nets again and
+renames such nets. See `runs/tile_route.rst` and `runs/top_route.rst`.
+
+## RTL freeze
+
+The RTL is frozen from commit 6d1138d (queue depth 20). A later RTL change
+needs a reason from a report, a review finding or a failing test, named in
+its commit message and in runs/.
 
 ## Known gaps in verification
 
@@ -49,9 +68,9 @@ The following are not tested or not measured yet, and stand open:
 - A push in the exact cycle of a `REARM`.
 - The scan shift check runs in Verilator, which has two states, so an
   unknown value on a chain at power-up is not seen there.
-- The EX path to `imem_addr` arrives at about 1,040 ps at placement,
-  against the plan's estimate of 750 ps; it meets the period at placement,
-  and routed timing is not yet known.
+- The tile's detailed routing took 2 h 45 min on 8 threads (13,779
+  violations after the first pass), from 68% utilization after the tree and
+  the dense straps over the cores and queues.
 
 ## Build and test
 
