@@ -9,12 +9,13 @@ Sialkota-SEQ sequencer: integration notes
 1. Hardened tile
 ================
 
-The tile ``seq_tile`` is hardened once, as a rectangle of about 92 x 74 um,
+The tile ``seq_tile`` is hardened once, as a rectangle of 95.688 x 77.220 um,
 and placed eight times in the top. Tiles 0 to 3 form the north row in R0
 and tiles 4 to 7 the south row in MX, so that the south edge of each tile
 faces the SRAM spine between the rows. The mirrored copies are placed on the
-same row and track grid as the others. Channels between tiles are 4.32 um
-wide and carry no signals.
+same row and track grid as the others, with columns on a 0.432 um grid, on
+which sites and the M3 and M5 tracks coincide. Channels between tiles are
+4.536 um wide and carry no signals.
 
 Every signal pin of the tile is on its south edge. The tile's floorplan and
 the derivation of its size are given in the specification (Sialkota-SEQ

@@ -457,15 +457,17 @@ table.
 ============  ==========================================  ============
 Quantity      Basis                                       Value
 ============  ==========================================  ============
-width         4 tiles of 92 um, 3 channels of 4.32 um     about 381 um
+width         4 tiles of 95.7 um on a 100.224 um pitch    396.36 um
 spine         SRAM 42 um, 7.56 um each side, whole rows   57.24 um
-height        2 tiles of 74 um, spine                     about 205 um
+height        2 tiles of 77.2 um, spine                   211.68 um
 SRAM pair     2 x 16.72 um, common column of 10.8 um      44.24 um
 ============  ==========================================  ============
 
 The tiles' pins are all on their south edges, so the channels between tiles
-carry no signals. They are 4.32 um wide, within the 12 um limit, and the
-tiles sit on the die's edges. The 7.56 um (28 rows) on each side of an SRAM
+carry no signals. The columns stand on a 0.432 um grid, on which the sites
+(0.054 um), the M3 tracks (0.036 um) and the M5 tracks (0.048 um) coincide,
+so that every tile pin lies on the top's tracks. The channels are then
+4.536 um wide, within the 12 um limit, and the tiles sit on the die's edges. The 7.56 um (28 rows) on each side of an SRAM
 leave rows between the SRAMs and the tiles for the hold buffers of the SRAM
 inputs and the wires from the common column to the tiles' pins. Beside the
 SRAMs the spine keeps more than 12,000 um² for the top's 16,000 cells, which
@@ -530,7 +532,7 @@ spine, where the eight SRAMs draw 24 mW at 3 mW each.
 
 VDD and VSS bumps lie on a 50 um pitch as a checkerboard over the whole die,
 so each rail has one bump per 5,000 um². That is about 16 bumps per rail on
-the die of about 381 x 205 um, and about 4 over the spine, which carry about
+the die of about 396 x 212 um, and about 4 over the spine, which carry about
 5.5 mW each from the SRAMs alone. Each bump is modelled as a set of source
 points on the M9 straps under its pad's footprint, because one point per
 bump overstates the drop in the thin M9.

@@ -17,7 +17,17 @@ Run                    Commit   Stage       WNS    TNS      Hold   Overflow  DRC
 tile synthesis, d16    4e7f014  synthesis   n/a    n/a      n/a    n/a       n/a  3547.6     tile_trial_synthesis.rst
 tile placement         c9e08c2  placement   +79.0  0        -9.8   n/a       n/a  3796.5     tile_place.rst
 top placement          99be5a7  placement   +154   0        +1.9   n/a       n/a  675.2      top_place.rst
+tile synthesis, d20    6d1138d  synthesis   n/a    n/a      n/a    n/a       n/a  3835.4     tile_trial_synthesis.rst
+tile placement, d20    6d1138d  placement   +57.2  0        -9.2   n/a       n/a  4126.9     tile_route.rst
+tile global route 1    6d1138d  global rt.  n/a    n/a      n/a    8         n/a  4765.3     tile_route.rst
+tile global route 2    6d1138d  global rt.  +1.6   0        +18.8  0         n/a  4785.7     tile_route.rst
+tile routed            6d1138d  routed      -2.3   -5.6     +17.5  0         0    4785.7     tile_route.rst
+tile ECO, stopped      265cc0f  ECO route   n/a    n/a      n/a    n/a       n/a  n/a        tile_route.rst
+top trial, tree view   a8656fe  routed      +8.0   0        +9.2   0         0    847.4      top_route.rst
 =====================  =======  ==========  =====  =======  =====  ========  ===  =========  ==============================
 
-The tile's hold figure is taken with ideal clocks before the clock tree.
+The tiles' hold figures at placement are taken with ideal clocks before the
+clock tree. The trial top's timing is that of its global route, on a tile
+view written from the tile's clock-tree database, and its DRC count is the
+router's.
 The top's area is that of its own logic, without tiles and SRAMs.

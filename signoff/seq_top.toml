@@ -5,6 +5,9 @@
 include = ["signoff/seq_top.limits.toml", "signoff/seq_top.bumps.toml"]
 design  = "designs/seq_top.json"
 
+# The top's GDS holds eight routed tiles, which the decks read flat
+patience = 4
+
 [files]
 synth = "build/seq_top/results/asap7/seq_top/base/1_2_yosys.v"
 odb   = "build/seq_top/results/asap7/seq_top/base/6_final.odb"

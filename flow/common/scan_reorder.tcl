@@ -79,6 +79,12 @@ proc buffer_port {block master bterm direction} {
         $bterm connect $port_net
         [$inst findITerm A] connect $net
         [$inst findITerm Y] connect $port_net
+
+        # A net left with the port's name is written as a second driver of
+        # that port in the netlist
+        if {[$net getName] eq [$bterm getName]} {
+            $net rename ${name}chain
+        }
     }
 
     set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]

@@ -36,7 +36,7 @@ TILE_WC_LIBS   = $(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_LIBS)/asap7sc7p5t_
 TILE_BC_LIBS   = $(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_LIBS)/asap7sc7p5t_*_$(vt)_FF_nldm_2[12]????.lib*))
 TILE_TC_LIBS   = $(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_LIBS)/asap7sc7p5t_*_$(vt)_TT_nldm_2[12]????.lib*))
 
-.PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile final-tile tile-views tile-abstract \
+.PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile eco-tile final-tile tile-views tile-abstract \
         ci-flow check-floorplan check-floorplan-tile
 
 # Sessions of the project's own scripts
@@ -118,7 +118,9 @@ $(TILE_RESULTS)/5_2_route.odb: $(TILE_RESULTS)/5_1_grt.odb
 $(TILE_RESULTS)/5_3_fillcell.odb: $(TILE_RESULTS)/5_2_route.odb $(TILE_KEYS)/fill.key
 	$(TILE_ORFS) do-5_3_fillcell
 
-# Slew and setup repair on the routed database, with its own extraction
+# Slew and setup repair on the routed database, with its own extraction.
+# The stage stands apart from the chain to the GDS until its routing keeps
+# the wires of untouched nets: its first run routed the whole tile again.
 $(TILE_RESULTS)/5_4_eco.odb: $(TILE_RESULTS)/5_3_fillcell.odb $(TILE_KEYS)/eco.key
 	ECO_DB=$< ECO_OUT=$@.partial ECO_SPEF=$(TILE_RESULTS)/5_4_eco.spef ECO_SDC=constraints/seq_tile.func.sdc \
 	ECO_WC_LIBS="$(TILE_WC_LIBS)" ECO_BC_LIBS="$(TILE_BC_LIBS)" ECO_LAYERS=M2-M6 ECO_FILL="$(TILE_FILL)" \
@@ -129,9 +131,8 @@ $(TILE_RESULTS)/5_4_eco.odb: $(TILE_RESULTS)/5_3_fillcell.odb $(TILE_KEYS)/eco.k
 	grep "FLW-090" $(TILE_LOGS)/5_4_eco.log
 	mv $@.partial $@
 
-$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_4_eco.odb
-	cp $< $@
-	$(TILE_ORFS) do-5_route.sdc
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_3_fillcell.odb
+	$(TILE_ORFS) do-5_route do-5_route.sdc
 
 $(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
 	$(TILE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
@@ -189,6 +190,8 @@ place-tile: $(TILE_REPORTS)/place_timing.rpt runs/seq_tile_placed.png
 cts-tile: $(TILE_REPORTS)/cts_timing.rpt
 
 route-tile: cts-tile $(TILE_REPORTS)/grt_timing.rpt $(TILE_RESULTS)/5_route.odb
+
+eco-tile: $(TILE_RESULTS)/5_4_eco.odb
 
 final-tile: route-tile $(TILE_REPORTS)/final_timing.rpt $(TILE_RESULTS)/6_final.gds runs/seq_tile_routed.png
 

@@ -9,11 +9,11 @@ generators. Each channel runs an RV32E core that issues codewords stamped
 with a 48-bit time into an event queue, which releases them when the tile's
 timeline reaches their stamp.
 
-![Routed tile, 95.7 x 77.2 um, with the northeast keep-out](runs/seq_tile_routed.png)
+![Routed top, 396 x 212 um: eight tiles in two rows, SRAM pairs and the top's logic in the spine](runs/seq_top_routed.png)
 
 The design is **not signed off**. The tile is routed at full size with
 queue depth 20 and has had a whole sign-off run, which failed on three
-checks (listed below) that the tile's routed ECO stage addresses. The top is
+checks (listed below) that are still open. The top is
 routed on the tile's views. Every open item is listed in `signoff/pending`,
 and RTL freeze is declared below.
 
@@ -47,10 +47,11 @@ them, and failed three: `slack` (-2.3 ps at SS on three core paths),
 `electrical` (242 pins over the 320 ps slew limit at SS, worst 431 ps in a
 queue) and `structure` (22 unread bits of `reg_wdata`, now listed, and a net
 that kept the name of the port `scan_out[3]` after a port buffer, which the
-netlist wrote as a second driver of that port). The ECO stage
-(`flow/seq_tile/eco.tcl`) repairs slew with a 20% margin and setup with a
-10 ps margin on the routed database, routes the touched nets again and
-renames such nets. See `runs/tile_route.rst` and `runs/top_route.rst`.
+netlist wrote as a second driver of that port). An ECO stage
+(`make eco-tile`, `flow/seq_tile/eco.tcl`) repairs them on the routed
+database, but its first run routed the whole tile again and was stopped, so
+the tile's GDS and views are those from before the ECO and the three
+failures stay open. See `runs/tile_route.rst` and `runs/top_route.rst`.
 
 ## RTL freeze
 
