@@ -24,10 +24,12 @@ tile global route 2    6d1138d  global rt.  +1.6   0        +18.8  0         n/a
 tile routed            6d1138d  routed      -2.3   -5.6     +17.5  0         0    4785.7     tile_route.rst
 tile ECO, stopped      265cc0f  ECO route   n/a    n/a      n/a    n/a       n/a  n/a        tile_route.rst
 top trial, tree view   a8656fe  routed      +8.0   0        +9.2   0         0    847.4      top_route.rst
+top final              6a031b5  sign-off    -42.1  -42.1    +6.5   0         0    876.5      top_route.rst
 =====================  =======  ==========  =====  =======  =====  ========  ===  =========  ==============================
 
 The tiles' hold figures at placement are taken with ideal clocks before the
 clock tree. The trial top's timing is that of its global route, on a tile
 view written from the tile's clock-tree database, and its DRC count is the
-router's.
+router's. The final top's timing is the sign-off run's, at SS and FF on the
+routed tile's views, and its area is that of its own logic.
 The top's area is that of its own logic, without tiles and SRAMs.

@@ -110,6 +110,11 @@ that carries a port's name without that port. Its repair read::
    [INFO RSZ-0032] Inserted 75 hold buffers.
    [INFO FLW-0902] eco: 2774 nets routed again
 
-The ECO's detailed routing had not finished when this record was written,
-and no figure after the ECO is claimed here.
+Its detailed routing then routed the whole tile again instead of the 2,774
+touched nets: track assignment took every wire of the tile, and the first
+pass stood at 296,741 violations at 30% after 14 minutes, so the run was
+stopped. The stage stands apart from the chain to the GDS (``make
+eco-tile``) until its routing keeps the wires of untouched nets, and the
+tile's GDS, views and sign-off figures are those of the routed tile before
+the ECO. The three failures of section 4 stay open in ``signoff/pending``.
 

@@ -23,7 +23,7 @@ stock tree (earlier build)     clock tree  tiles 1.3 to 2.6 ns late, 1,961 hold 
 trial on the placed tile view  clock tree  balance aimed at 2,650 ps, unusable (section 3)
 trial on the tile's tree view  global rt.  DRT-0073 at two tile pins (section 4)
 trial, columns on the grid     routed      0 violations; sign-off findings of section 5
-final, on the routed tile      routing     in progress when this record was written
+final, on the routed tile      routed      0 violations; sign-off of section 6
 =============================  ==========  =====================================================
 
 2. Stock clock tree
@@ -132,12 +132,53 @@ while ``scan_en`` is high, so that mode has no hold check from ``host_clk``
 to ``clk``. The chain crosses there through the host lockup latch, which
 opens half a shift period after the ``host_clk`` edge.
 
-6. Open items
+6. Final top and its sign-off
+=============================
+
+The final top was built by ``make final-top`` on commit ``6a031b5`` with the
+routed tile's views (insertion 195.7 to 241.3 ps at SS), 10 threads, from
+synthesis to GDS in 70 minutes. Detailed routing ended with no violation
+after 1,755, 200, 4 and 0. The flow's report of the routed top read as
+follows.
+
+.. code-block:: text
+
+   setup WNS (WC)                -40.7 ps   (u_tile_7/scan_in[0])
+   hold WNS (BC)                   6.5 ps
+   SRAM input hold (BC)           20.1 ps
+   top cells                  7570 (3175 buffers)
+   SLVT cells                 0 (0.0%)
+   top registers (WC)            526.3 to   565.4 ps (495)
+   SRAM clock pins (WC)          533.8 to   555.9 ps (8)
+   tile registers (WC)           528.9 to   597.6 ps
+   chip-wide skew, worst corner   71.3 ps against 100 ps
+
+The sign-off command then ran every check but coverage, mutants (both run
+in CI on the same RTL) and DRC, which ran in a run of its own::
+
+   SIGNOFF FAIL seq_top (not signed off): 22 passed; failed: crossings, slack, clocks, constrained, levels
+
+Grid, macros, routing, LVS, equivalence, the RTL comparison, gatesim,
+power (73.2 mW) and IR (1.20% against the top's share of 1.9%) passed. The
+failures and their causes are listed below and in ``signoff/pending``.
+
+* ``slack``: -42.1 ps at SS on ``scan_in[7]`` into ``u_tile_7/scan_in[0]``.
+  Since the top's flops follow each tile, the tile's first chain comes
+  straight from its port at the west end of the spine, about 340 um away,
+  and the functional constraints time that path at half the period.
+* ``crossings`` and ``constrained``: the host_clk flops end chain 0, so
+  ``scan_out[0]`` is driven from host_clk while its constraints are on clk,
+  with hold cut. They are to move ahead of the clk flops of chain 0.
+* ``clocks``: 11 clock pins over 60 ps at TT (worst 83.4 ps), behind the
+  host bridge's capture gate, an ICGx1 that drives the captured address,
+  data and write flag with no tree below it.
+* ``levels``: the tile's own run fails (``runs/tile_route.rst``).
+
+7. Open items
 =============
 
-* The final top, balanced on the routed tile's views, had not finished
-  routing when this record was written, and its sign-off run is still to
-  come.
-* The top's static drop on its bumps (design review R9) and its DRC and LVS
-  were not run on the trial layout, which has no GDS of the routed tile
-  behind it.
+* The four failures of section 6, and the tile's three.
+* The DRC run of the top had not finished when this record was written.
+* The top's fill list takes the platform's decap cells after routing, which
+  the tile's flow avoids; DRC and routing are to show whether they break
+  spacing.

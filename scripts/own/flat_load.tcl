@@ -62,9 +62,22 @@ foreach block $blocks {
     read_spef -path [get_full_name $block] $::env(OWN_BLOCK_SPEF)
 }
 
+# The tree's dummy loads drive no net, so their outputs have nothing to
+# annotate. Every other driver must have its parasitics.
 with_output_to_variable annotation {
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
 }
-if {![regexp {Found 0 unannotated drivers} $annotation] || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
-    fail_run "parasitics incomplete: [string trim $annotation]"
+set missing {}
+foreach line [split $annotation "\n"] {
+    set pin [string trim $line]
+    if {$pin eq "" || [string match Found* $pin]} {
+        continue
+    }
+    set object [get_pins -quiet $pin]
+    if {$object eq "" || [llength [get_nets -quiet -of_objects $object]]} {
+        lappend missing $pin
+    }
+}
+if {![regexp {Found 0 partially unannotated drivers} $annotation] || [llength $missing]} {
+    fail_run "parasitics incomplete: [llength $missing] drivers unannotated, [lrange $missing 0 4]; [lindex [split [string trim $annotation] \n] end]"
 }

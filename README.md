@@ -11,36 +11,40 @@ timeline reaches their stamp.
 
 ![Routed top, 396 x 212 um: eight tiles in two rows, SRAM pairs and the top's logic in the spine](runs/seq_top_routed.png)
 
-The design is **not signed off**. The tile is routed at full size with
-queue depth 20 and has had a whole sign-off run, which failed on three
-checks (listed below) that are still open. The top is
-routed on the tile's views. Every open item is listed in `signoff/pending`,
-and RTL freeze is declared below.
+The design is **not signed off**. Both levels are routed at full size, the
+tile with queue depth 20, and both have had a sign-off run. The tile failed
+3 of the 27 checks that applied. The top failed 5 of the 27 that ran, with
+its DRC in a run apart and its coverage and mutants in CI. Every
+open item is listed with its figure in `signoff/pending`, and RTL freeze is
+declared below.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure, with the run and commit that gave it. Figures of the top
-rest on the SRAM's typical-only view and the tile's timing views, so they
-are estimates.
+measured figure, with the run and commit that gave it.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock at SS, tile, routed | 1.176 ns, setup slack >= 0 | -2.3 ps on 3 of 10,398 endpoints before the ECO | tile sign-off (6a031b5) |
-| Hold at FF, tile, routed | >= 0 | +17.5 ps | tile sign-off (6a031b5) |
-| Core clock at SS, top | 1.176 ns | +8.0 ps at global route (estimate, trial on the tile's tree view) | trial top (a8656fe) |
+| Core clock at SS, tile | 1.176 ns, setup slack >= 0 | -2.3 ps on 3 of 10,398 endpoints (open) | tile sign-off (6a031b5) |
+| Core clock at SS, top | 1.176 ns, setup slack >= 0 | -42.1 ps on 1 of 2,737 endpoints, a scan path (open; estimate) | top sign-off (126c68b) |
+| Hold at FF | >= 0 | tile +17.5 ps, top +6.5 ps (estimate) | tile and top sign-off |
 | Throughput | <= 2.0 cycles per event | 2.0 | bench `workload` (6d1138d) |
-| Feedback latency | <= 14 cycles | 13 | bench `feedback` (6d1138d) |
-| Skew, tile | <= 80 ps | 28.7 ps at SS, 25.5 ps at FF, routed | tile final report (6d1138d) |
-| Skew, chip-wide | <= 100 ps | 82.6 ps at SS at global route (estimate, trial) | trial top (a8656fe) |
-| Static IR drop, tile share | <= 0.5% at the workload's power | 0.198% (1.38 mV), 3.46 mW | tile sign-off (6a031b5) |
-| Static IR drop, top share | <= 1.9% | not measured yet | |
-| SLVT share | <= 28% of cells | tile 20.2% routed; top 0% (no SLVT allowed) | tile final report, trial top |
-| Tile outline | about 1.25:1 at 60% | 95.7 x 77.2 um, 58.8% at placement, 68.2% routed | tile placement (6d1138d) |
-| Channels between tiles | <= 12 um | 4.536 um | top floorplan (a8656fe) |
+| Feedback latency | <= 14 cycles | 13 | bench `feedback`, top sign-off (126c68b) |
+| Skew, tile | <= 80 ps | 28.7 ps at SS, 25.5 ps at FF | tile final report (6d1138d) |
+| Skew, chip-wide | <= 100 ps | 71.3 ps at SS, 61.4 ps at FF (estimate) | top final report (6a031b5) |
+| Static IR drop | 3% at 1.25 x power-virus power | 1.75% (tile 0.20% + top 1.20% at the workload's power; estimate) | own-ir-sum on both sign-off runs |
+| Static IR drop, shares | tile 0.5%, top 1.9% | tile 0.198%, top 1.20% (estimate) | tile and top sign-off |
+| SLVT share | <= 28% of cells | tile 20.2%, top 0% | own-slvt on the final databases |
+| Tile outline | about 1.25:1 at 60% | 95.7 x 77.2 um (1.24:1), 60.0% at the floorplan, 68.2% routed | own-util (6d1138d) |
+| Channels between tiles | <= 12 um | 4.536 um | top floorplan (6a031b5) |
 | Tile cells | 29,000 planned | 29,217 at synthesis, queue depth 20 | tile synthesis (6d1138d) |
+| Scan chains | every chain shifts | tile 4 x 1,290 flops, top 8 chains of 41,853 flops in all | own-scan on the final databases |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | CI (6a031b5) |
 | Mutants caught | 26 of 30 and 14 of 20 per level | tile 30 and 20, top 29 and 20 | CI (6a031b5) |
+
+Figures of the top rest on the SRAM's typical-only view, so they are
+estimates. The top's power at the workload is 73.2 mW and the tile's own
+3.46 mW.
 
 The tile's first whole sign-off run passed 24 checks, DRC and LVS among
 them, and failed three: `slack` (-2.3 ps at SS on three core paths),
