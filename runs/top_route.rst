@@ -174,9 +174,21 @@ failures and their causes are listed below and in ``signoff/pending``.
   data and write flag with no tree below it.
 * ``levels``: the tile's own run fails (``runs/tile_route.rst``).
 
+The project's own checks were run on both sign-off runs' netlists and
+parasitics. Scan shift passed through all 8 chains (41,853 flops), the
+summed drop was 1.40% at the workload's power (1.75% at 1.25 times it,
+against 3%), the feedback latency 13 cycles, and the chip-wide skew read
+flat 79.3 ps (31.9 ps within a tile). Flat timing of the whole hierarchy
+missed setup by 224.7 ps at SS and 7.4 ps at FF in mode func, with hold met,
+and its failing paths were not read before this record was written. Its
+first run had stopped on 3,608 unannotated drivers, all of them the clock
+tree's dummy loads, whose nets have no load and no extraction; the check
+now leaves such drivers out.
+
 7. Open items
 =============
 
+* Flat timing's setup miss of 224.7 ps at SS, whose paths are to be read.
 * The four failures of section 6, and the tile's three.
 * The DRC run of the top had not finished when this record was written.
 * The top's fill list takes the platform's decap cells after routing, which

@@ -62,8 +62,8 @@ foreach block $blocks {
     read_spef -path [get_full_name $block] $::env(OWN_BLOCK_SPEF)
 }
 
-# The tree's dummy loads drive no net, so their outputs have nothing to
-# annotate. Every other driver must have its parasitics.
+# The tree's dummy loads drive a net with no load, which extraction leaves
+# out. Every other driver must have its parasitics.
 with_output_to_variable annotation {
     report_parasitic_annotation -report_unannotated
 }
@@ -74,7 +74,13 @@ foreach line [split $annotation "\n"] {
         continue
     }
     set object [get_pins -quiet $pin]
-    if {$object eq "" || [llength [get_nets -quiet -of_objects $object]]} {
+    if {$object eq ""} {
+        lappend missing $pin
+        continue
+    }
+    set net [get_nets -quiet -of_objects $object]
+    if {$net ne "" && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]] ||
+                       [llength [get_ports -quiet -of_objects $net]])} {
         lappend missing $pin
     }
 }

@@ -31,7 +31,8 @@ measured figure, with the run and commit that gave it.
 | Throughput | <= 2.0 cycles per event | 2.0 | bench `workload` (6d1138d) |
 | Feedback latency | <= 14 cycles | 13 | bench `feedback`, top sign-off (126c68b) |
 | Skew, tile | <= 80 ps | 28.7 ps at SS, 25.5 ps at FF | tile final report (6d1138d) |
-| Skew, chip-wide | <= 100 ps | 71.3 ps at SS, 61.4 ps at FF (estimate) | top final report (6a031b5) |
+| Skew, chip-wide | <= 100 ps | 79.3 ps flat with extracted parasitics, 31.9 ps within a tile (estimate) | own-skew on both sign-off runs (743f049) |
+| Flat timing across the hierarchy | setup and hold >= 0 | setup -224.7 ps at SS, -7.4 ps at FF; hold +9.9 ps and +6.5 ps (open; estimate) | own-flat on both sign-off runs (743f049) |
 | Static IR drop | 3% at 1.25 x power-virus power | 1.75% (tile 0.20% + top 1.20% at the workload's power; estimate) | own-ir-sum on both sign-off runs |
 | Static IR drop, shares | tile 0.5%, top 1.9% | tile 0.198%, top 1.20% (estimate) | tile and top sign-off |
 | SLVT share | <= 28% of cells | tile 20.2%, top 0% | own-slvt on the final databases |
