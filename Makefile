@@ -6,6 +6,10 @@ PROJECT_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD         ?= $(PROJECT_ROOT)/build
 FLOW_HOME     ?= /opt/orfs/flow
 NUM_CORES     ?= 8
+# Thread counts of the two flows, pinned, since runs repeat exactly only at
+# a fixed count; the tile's detailed routing takes most of a build.
+TILE_CORES    ?= 12
+TOP_CORES     ?= 10
 
 SHELL         := /usr/bin/env bash
 .SHELLFLAGS   := -o pipefail -c

@@ -47,6 +47,13 @@ if {![info exists ::env(SCAN_EN_FREE)] || !$::env(SCAN_EN_FREE)} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# The tiles' timing views give their input pins neither a slew limit nor a
+# slew-dependent check, so a long wire to a tile pin looks fast to repair
+# and to the top's timing: flat timing read 879 ps of slew at a tile's scan
+# input behind 340 um of wire. The sign-off slew limit of 320 ps is set on
+# the whole design, so that repair buffers such wires.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set host_outside [at_mean_arrival host_clk]
@@ -75,15 +82,6 @@ set_input_delay  {*}$core_outside -max $scan_outside [get_ports {scan_en scan_in
 set_input_delay  {*}$core_outside -min 0             [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core_outside -max $scan_outside [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0             [get_ports {scan_out[*]}]
-
-# scan_out[0] follows the host_clk flops at the end of chain 0 through the
-# scan path alone, which this mode never uses, and shift mode times it at
-# its own period. The core period would count that path against the core
-# clock's mean arrival, which no repair can meet, so it gets one host period
-# here and no hold check.
-set_max_delay $host_period -ignore_clock_latency -from [get_clocks host_clk] -to [get_ports {scan_out[0]}]
-# The scan output has no hold relationship with host_clk in this mode
-set_false_path -hold -from [get_clocks host_clk] -to [get_ports {scan_out[0]}]
 
 # --------------------------------------------------------------------------
 # Host port (host_clk)

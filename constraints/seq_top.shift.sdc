@@ -39,6 +39,13 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# The tiles' timing views give their input pins neither a slew limit nor a
+# slew-dependent check, so a long wire to a tile pin looks fast to repair
+# and to the top's timing: flat timing read 879 ps of slew at a tile's scan
+# input behind 340 um of wire. The sign-off slew limit of 320 ps is set on
+# the whole design, so that repair buffers such wires.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set host_outside [at_mean_arrival host_clk]
@@ -95,7 +102,9 @@ set_false_path -hold -from [get_ports host_rst_n]
 # Host bridge crossings
 # --------------------------------------------------------------------------
 # The functional crossings from host_clk reach the data inputs of the core
-# synchronizers, which scan flops ignore while scan_en is high. The chain
-# crosses the other way, from clk into the host_clk flops through a lockup
-# latch, and keeps its hold check.
-set_false_path -hold -from [get_clocks host_clk] -to [get_clocks clk]
+# synchronizer and of the bridge's capture registers, which scan flops
+# ignore while scan_en is high; their hold is cut at those D pins alone.
+# The chain crosses from clk into the host_clk flops and back through
+# lockup latches, into scan inputs, and keeps its hold checks.
+set_false_path -hold -from [get_clocks host_clk] \
+    -to [get_pins -of_objects [all_registers -edge_triggered -clock clk] -filter "lib_pin_name == D"]

@@ -11,6 +11,16 @@ source $::env(FLOW_COMMON)/scan_reorder.tcl
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
+# Repair from the tree onward keeps margins. Without them the routed tile
+# missed setup by 2.3 ps on three endpoints, and 242 pins exceeded the slew
+# limit at the slow corner, since wires read longer once routed than their
+# global-route estimate. Set here and in the global-route hook, so that
+# placement, which met timing with 57 ps to spare, stays as it was.
+set ::env(SETUP_SLACK_MARGIN) 15
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20
+repair_design_helper
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

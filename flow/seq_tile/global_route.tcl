@@ -14,3 +14,9 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4 0.2
 set_global_routing_layer_adjustment M5 0.1
 set_global_routing_layer_adjustment M6 0.15
+
+# Repair after global routing keeps the margins of repair after the tree
+# (post_cts.tcl): the routed wires read longer than their estimate.
+set ::env(SETUP_SLACK_MARGIN) 15
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20

@@ -26,10 +26,10 @@ TILE_FILL      = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R 
 
 # The flow's stages depend on order, so its make runs one job at a time
 TILE_ORFS      = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
-                 DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK) NUM_CORES=$(NUM_CORES) \
+                 DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK) NUM_CORES=$(TILE_CORES) \
                  TILE_RTL_FILES="$(abspath $(TILE_RTL))" VERILOG_TOP_PARAMS="$(TILE_PARAMS)" \
                  DONT_USE_CELLS="$(TILE_DONT_USE)" FILL_CELLS="$(TILE_FILL)"
-TILE_OPENROAD  = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+TILE_OPENROAD  = openroad -no_init -no_splash -exit -threads $(TILE_CORES)
 
 ASAP7_LIBS     = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 TILE_WC_LIBS   = $(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_LIBS)/asap7sc7p5t_*_$(vt)_SS_nldm_2[12]????.lib*))

@@ -29,6 +29,7 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/scan_stitch.tcl
+export POST_RESIZE_TCL        = $(TOP_FLOW)/long_wires.tcl
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 export POST_DETAIL_PLACE_TCL  = $(FLOW_COMMON)/supplies.tcl

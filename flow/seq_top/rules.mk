@@ -18,14 +18,21 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t
 
 TILE_GDS ?= $(TOP_ROOT)/build/seq_tile/results/asap7/seq_tile/base/6_final.gds
 
+# The platform also appends every Vt's decap cells to the fill list, which
+# the flow places after routing, next to wires already there. Plain
+# fillers only, as in the tile.
+TOP_FILL := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
+            FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+
 # The flow's stages depend on order, so its make runs one job at a time
 TOP_ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
              DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
              WORK_HOME=$(TOP_WORK) \
              TILE_ABSTRACT=$(TILE_ABSTRACT) \
              TILE_GDS=$(TILE_GDS) \
-             NUM_CORES=$(NUM_CORES) \
-             DONT_USE_CELLS="$(TOP_DONT_USE)"
+             NUM_CORES=$(TOP_CORES) \
+             DONT_USE_CELLS="$(TOP_DONT_USE)" \
+             FILL_CELLS="$(TOP_FILL)"
 
 # --------------------------------------------------------------------------
 # Stage inputs
@@ -40,7 +47,7 @@ TOP_TILE_VIEWS := $(TILE_ABSTRACT)/seq_tile.lef \
 TOP_SYNTH_INPUTS     := $(TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_ROOT)/constraints/seq_top.func.sdc $(TOP_TILE_VIEWS)
 TOP_FLOORPLAN_INPUTS := $(addprefix $(TOP_FLOW)/,layout.mk plan.tcl outline.tcl macro_place.tcl io.tcl pdn.tcl supply_pins.tcl) \
                         $(addprefix $(TOP_ROOT)/flow/common/,scan_replace.tcl parasitics.tcl)
-TOP_PLACE_INPUTS     := $(TOP_FLOW)/layout.mk $(TOP_FLOW)/scan_stitch.tcl $(TOP_ROOT)/flow/common/supplies.tcl
+TOP_PLACE_INPUTS     := $(TOP_FLOW)/layout.mk $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/long_wires.tcl $(TOP_ROOT)/flow/common/supplies.tcl
 TOP_CTS_INPUTS       := $(addprefix $(TOP_FLOW)/,clock.mk pre_cts.tcl post_cts.tcl tile_trunk.tcl clock_balance.tcl)
 TOP_ROUTE_INPUTS     := $(addprefix $(TOP_FLOW)/,route.mk grt_balance.tcl clock_balance.tcl)
 
@@ -67,7 +74,7 @@ $(TOP_STAMPS)/cts: $(TOP_STAMPS)/place FORCE
 	$(call top_stamp,$@,$(TOP_CTS_INPUTS),$(TOP_STAMPS)/place)
 
 $(TOP_STAMPS)/route: $(TOP_STAMPS)/cts FORCE
-	$(call top_stamp,$@,$(TOP_ROUTE_INPUTS),$(TOP_STAMPS)/cts)
+	$(call top_stamp,$@,$(TOP_ROUTE_INPUTS),$(TOP_STAMPS)/cts,$(TOP_FILL))
 
 # The stream takes the routed tile's layout
 $(TOP_STAMPS)/stream: $(TOP_STAMPS)/route FORCE
@@ -154,7 +161,7 @@ TOP_WC_LIBS  = $(foreach vt,LVT RVT SLVT,$(wildcard $(TOP_LIBS)/asap7sc7p5t_*_$(
 TOP_BC_LIBS  = $(foreach vt,LVT RVT SLVT,$(wildcard $(TOP_LIBS)/asap7sc7p5t_*_$(vt)_FF_nldm_2[12]????.lib*)) \
                $(TOP_LIBS)/fakeram_256x64.lib $(TILE_ABSTRACT)/seq_tile_BC.lib
 TOP_LOGS    := $(TOP_WORK)/logs/asap7/seq_top/base
-TOP_SESSION  = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+TOP_SESSION  = openroad -no_init -no_splash -exit -threads $(TOP_CORES)
 
 # Slack and cells of one mode: the flow's view (scan_en free), func or shift
 define top_mode_report

@@ -6,9 +6,10 @@
 # to scan_out[k]. The top's own scan flops go behind tile k, in the chain
 # whose tile is nearest, so that every tile input stays as the RTL has it.
 # A low-transparent lockup latch on clk follows the tile's last chain, whose
-# clock arrives at a different time. The host_clk flops end chain 0 behind
-# a lockup latch of their own, and a synchronizer's first stage never ends
-# it. A chain without top flops runs from the tile straight to its port.
+# clock arrives at a different time. The host_clk flops come first in chain
+# 0, and a lockup latch on host_clk hands their last bit to the clk flops,
+# so that the chain ends on clk as scan_out[0] is timed. A synchronizer's
+# first stage never ends a chain. A chain without top flops runs from the tile straight to its port.
 
 set block [ord::get_db_block]
 set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
@@ -152,17 +153,23 @@ dict for {index tile} $tiles {
   if {[dict exists $segments $index]} {
     set segment [chain_order [dict get $segments $index]]
   }
-  if {[llength $segment] || ($index == 0 && [llength $host_segment])} {
+
+  # Chain 0 takes the host_clk flops first, so that it ends on a clk flop
+  # as its port is timed. The clk lockup latch holds the tile's last bit for
+  # the host_clk flops, and a host_clk lockup latch holds the last host bit
+  # for the clk flops behind them.
+  if {$index == 0 && [llength $host_segment]} {
+    set host_order [chain_order $host_segment]
+    set previous [add_lockup $block $lockup_master "scan_lockup_$index" clk $previous $pin_x $pin_y]
+    set previous [chain_flops $block $previous $host_order]
+    if {[llength $segment]} {
+      lassign [[lindex $host_order end 0] getLocation] x y
+      set previous [add_lockup $block $lockup_master scan_lockup_host host_clk $previous $x $y]
+    }
+  } elseif {[llength $segment]} {
     set previous [add_lockup $block $lockup_master "scan_lockup_$index" clk $previous $pin_x $pin_y]
   }
   set previous [chain_flops $block $previous $segment]
-
-  if {$index == 0 && [llength $host_segment]} {
-    set host_order [chain_order $host_segment]
-    lassign [[lindex $host_order 0 0] getLocation] x y
-    set previous [add_lockup $block $lockup_master scan_lockup_host clk $previous $x $y]
-    set previous [chain_flops $block $previous $host_order]
-  }
 
   # The port and whatever buffers it move from the tile onto the chain's end
   foreach iterm [$port_net getITerms] {
