@@ -30,3 +30,9 @@ export BALANCE_LAYER_ADJUSTMENT = 0.25
 # parasitics took up to 12 ps of hold slack from the global-route estimate,
 # so repair aims 20 ps above the limit.
 export HOLD_SLACK_MARGIN      = 20
+
+# Repair after the tree and after global routing keeps the repeaters of the
+# long wires (long_wires.tcl). With buffer removal on, it took two of the
+# four off the scan input to tile 7, which left 330 ps of slew at its pin
+# at TT after global routing.
+export SKIP_BUFFER_REMOVAL    = 1
