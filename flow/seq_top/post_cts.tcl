@@ -78,6 +78,8 @@ foreach name $::sram_clock_pins {
     [expr {$distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+source $flow_dir/leaf_split.tcl
+
 # Cells made here, and their supply pins, leave the estimates stale, which
 # the resizer's commands refuse (EST-0104) until they are made again.
 global_connect

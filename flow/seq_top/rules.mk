@@ -48,7 +48,7 @@ TOP_SYNTH_INPUTS     := $(TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_ROOT)/constraints
 TOP_FLOORPLAN_INPUTS := $(addprefix $(TOP_FLOW)/,layout.mk plan.tcl outline.tcl macro_place.tcl io.tcl pdn.tcl supply_pins.tcl) \
                         $(addprefix $(TOP_ROOT)/flow/common/,scan_replace.tcl parasitics.tcl)
 TOP_PLACE_INPUTS     := $(TOP_FLOW)/layout.mk $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/long_wires.tcl $(TOP_ROOT)/flow/common/supplies.tcl
-TOP_CTS_INPUTS       := $(addprefix $(TOP_FLOW)/,clock.mk pre_cts.tcl post_cts.tcl tile_trunk.tcl clock_balance.tcl)
+TOP_CTS_INPUTS       := $(addprefix $(TOP_FLOW)/,clock.mk pre_cts.tcl post_cts.tcl tile_trunk.tcl leaf_split.tcl clock_balance.tcl)
 TOP_ROUTE_INPUTS     := $(addprefix $(TOP_FLOW)/,route.mk grt_balance.tcl clock_balance.tcl)
 
 # A stage runs again when the content of its inputs changes, never on a
