@@ -88,15 +88,10 @@ detailed_route -verbose 1 -output_drc $::env(ECO_DRC_REPORT)
 filler_placement $::env(ECO_FILL)
 global_connect
 
-# A net left with a port's name after the port moved to a buffer would be
-# written as a second driver of that port in the netlist.
-foreach net [$block getNets] {
-    set bterm [$block findBTerm [$net getName]]
-    if {$bterm ne "NULL" && [$bterm getNet] ne $net} {
-        regsub -all {[\[\]]} [$net getName] "_" name
-        $net rename "${name}internal"
-    }
-}
+# A net left with a port's name would be written as a second driver of
+# that port in the netlist
+source $::env(FLOW_COMMON)/port_names.tcl
+rename_port_named_nets $block
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(ECO_SPEF)

@@ -82,11 +82,14 @@ $(TILE_KEYS)/cts.key: FORCE
 $(TILE_KEYS)/route.key: FORCE
 	$(call content_key,$(TILE_ROUTE_INPUTS))
 
+$(TILE_KEYS)/names.key: FORCE
+	$(call content_key,flow/common/port_names.tcl)
+
 $(TILE_KEYS)/fill.key: FORCE
 	$(call content_key,,$(TILE_FILL))
 
 $(TILE_KEYS)/eco.key: FORCE
-	$(call content_key,flow/seq_tile/eco.tcl flow/seq_tile/global_route.tcl constraints/seq_tile.func.sdc)
+	$(call content_key,flow/seq_tile/eco.tcl flow/seq_tile/global_route.tcl flow/common/port_names.tcl constraints/seq_tile.func.sdc)
 
 # --------------------------------------------------------------------------
 # Stages
@@ -131,8 +134,11 @@ $(TILE_RESULTS)/5_4_eco.odb: $(TILE_RESULTS)/5_3_fillcell.odb $(TILE_KEYS)/eco.k
 	grep "FLW-090" $(TILE_LOGS)/5_4_eco.log
 	mv $@.partial $@
 
-$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_3_fillcell.odb
+# The routed database, with nets that carry a port's name renamed
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_3_fillcell.odb $(TILE_KEYS)/names.key
 	$(TILE_ORFS) do-5_route do-5_route.sdc
+	PORT_NAMES_DB=$@ $(TILE_OPENROAD) flow/common/port_names.tcl > $(TILE_LOGS)/5_4_port_names.log 2>&1
+	grep "FLW-0845" $(TILE_LOGS)/5_4_port_names.log
 
 $(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
 	$(TILE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
