@@ -118,3 +118,54 @@ eco-tile``) until its routing keeps the wires of untouched nets, and the
 tile's GDS, views and sign-off figures are those of the routed tile before
 the ECO. The three failures of section 4 stay open in ``signoff/pending``.
 
+
+6. Second build from the tree, with repair margins
+===================================================
+
+Repair after the tree (``flow/common/post_cts.tcl``) and after global
+routing (``flow/seq_tile/global_route.tcl``) now keeps 15 ps of setup, 20%
+of the slew limit and 20% of the capacitance limit in reserve; placement
+stays as it was. The scan reordering's rename took effect with this build.
+It ran from the tree to the views with 12 threads (commit 4cf24d6). After
+the tree, repair met setup with its margin (+15.3 ps) and put in 3,270
+hold buffers; at global routing the functional paths had +11.1 ps or more
+(the flow's own view also times ``scan_en`` at the core period, which
+sign-off does not, and read -4.3 ps there). Detailed routing took 2 h
+22 min at 12 threads, about what 8 threads had taken (13,992 violations
+after the first pass, 0 at the end). The flow's final report::
+
+   setup WNS (WC)               -5.5 ps
+   setup TNS (WC)               -12.5 ps
+   hold WNS (BC)                17.1 ps
+   clock skew (WC)              31.1 ps (5160 registers, arrival 234.2 to 265.3 ps)
+   clock skew (BC)              25.1 ps (5160 registers, arrival 141.0 to 166.0 ps)
+   logic cells                  33154
+   utilization                  68.8%
+   SLVT cells                   6674 (20.1%)
+
+The four failing endpoints are ``u_core0/ex_b_value[16]`` to ``[19]``, from
+``u_core0/u_fetch_buffer/count[1]`` through an AND2x6 that drives 67 loads
+with 169 ps of slew. The routed wires took the 15 ps of margin and 5.5 ps
+more.
+
+A second driver of ``scan_out[3]`` remained: the synthesized net of that
+name stays on the chain's former last flop when reordering moves the port,
+and the reordering renamed only the new net. ``flow/common/port_names.tcl``
+now renames such nets on the routed database as a step of its own (commit
+4620d3e), which changes names only.
+
+The whole sign-off run of this tile (commit 4620d3e) passed 24 checks,
+DRC (0 violations), LVS, routing, grid, equivalence, crossings, gatesim,
+coverage, mutants, power (3.46 mW) and IR (0.195%) among them. Structure
+failed only on its pending row for the second driver, which had nothing
+left to cover and is gone. Two checks stay open::
+
+   OPEN  electrical   fail slew/func/SS: 36 pins over; worst u_core0/u_regfile/_2383_/C 0.3295 ns (at most 0.32)
+                      fail slew/func/FF: 51 pins over; worst u_core0/u_regfile/_2383_/C 0.3367 ns
+   OPEN  slack        fail setup/func/SS: -0.005535 ns, u_core0/u_fetch_buffer/count[1] to u_core0/ex_b_value[19]; 4 of 10398 endpoints miss
+
+The slew misses fell from 242 pins (431 ps) to 36 (329.5 ps), on the
+register files' read selects. Both are left for repair on the routed
+database: the ECO stage of section 5 still routes the whole tile again,
+so a repair that needs no new routing (a change of threshold voltage, same
+footprint) comes first.

@@ -194,3 +194,52 @@ now leaves such drivers out.
 * The top's fill list takes the platform's decap cells after routing, which
   the tile's flow avoids; DRC and routing are to show whether they break
   spacing.
+
+8. Flat timing read, and a trial on the tile's earlier views
+============================================================
+
+Flat timing now prints its worst endpoints and paths. The setup miss of
+224.7 ps at SS was ``scan_in[7]`` into tile 7's first scan flop: one
+BUFx12f drove 48 fF, about 340 um of wire, with 291 ps of wire delay and
+879 ps of slew at the tile's pin. The second worst, -24.9 ps, was the same
+on ``scan_in[2]``; the rest were the tile's own three endpoints, in every
+copy. The tile's timing view gives its input pins no slew limit and scalar
+setup and hold values, so neither the top's repair nor its sign-off saw
+the slew (sign-off read -42.1 ps on the same path). The FF miss of 7.4 ps
+was the same path.
+
+The clock-slew miss of the earlier run was read again on a trial's
+extracted layout at TT: the far registers of register leaves that spread
+over up to 135 um along the sparse spine, such as
+``u_decode/load_error`` behind ``clkbuf_leaf_3_clk_regs`` (eight
+registers, 30 fF, 95 ps at the pin), not a gate without a tree as the
+earlier record supposed.
+
+Changes (commits 4cf24d6 to d39c058):
+
+* Both modes' constraints set the sign-off slew limit of 320 ps on the
+  whole design, and ``long_wires.tcl`` repairs after placement with a wire
+  length limit of 120 um; repair after the tree keeps the repeaters
+  (``SKIP_BUFFER_REMOVAL``), since buffer removal had taken two of the
+  four off ``scan_in[7]``'s wire in the trial.
+* Chain 0 takes the host_clk flops first, behind the clk lockup latch, and
+  hands their last bit to the clk flops through a lockup latch on
+  host_clk, so that ``scan_out[0]`` is driven from clk. The func
+  exceptions on ``scan_out[0]`` are gone; shift mode cuts the hold from
+  host_clk only at the D pins of clk registers.
+* ``leaf_split.tcl`` cuts every register leaf whose registers span more
+  than 50 um in two after the tree (18 splits on the trial's tree).
+* The fill list goes on make's command line, so that no decap cells are
+  placed after routing.
+
+A trial of the top on the earlier tile's views, with the first two
+changes but buffer removal still on, read at sign-off (``--only
+crossings,constrained,clocks,electrical,slack,sdc,exceptions``)::
+
+   slack: setup +50.7 ps at SS, hold +3.9 ps at FF, 6,100 endpoints
+   crossings, constrained: pass (their pending rows then had nothing left)
+   electrical: u_tile_3/scan_in[0] 354 ps and u_tile_7/scan_in[0] 324 ps at SS
+   clocks: 5 of 582 pins over 60 ps at TT, worst 95.0 ps
+
+The electrical misses come from the removed repeaters, and the clock misses
+from the spread leaves; the last two changes above answer them.

@@ -25,18 +25,18 @@ measured figure, with the run and commit that gave it.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock at SS, tile | 1.176 ns, setup slack >= 0 | -2.3 ps on 3 of 10,398 endpoints (open) | tile sign-off (6a031b5) |
+| Core clock at SS, tile | 1.176 ns, setup slack >= 0 | -5.5 ps on 4 of 10,398 endpoints (open) | tile sign-off (4620d3e) |
 | Core clock at SS, top | 1.176 ns, setup slack >= 0 | -42.1 ps on 1 of 2,737 endpoints, a scan path (open; estimate) | top sign-off (126c68b) |
 | Hold at FF | >= 0 | tile +17.5 ps, top +6.5 ps (estimate) | tile and top sign-off |
 | Throughput | <= 2.0 cycles per event | 2.0 | bench `workload` (6d1138d) |
 | Feedback latency | <= 14 cycles | 13 | bench `feedback`, top sign-off (126c68b) |
-| Skew, tile | <= 80 ps | 28.7 ps at SS, 25.5 ps at FF | tile final report (6d1138d) |
+| Skew, tile | <= 80 ps | 31.1 ps at SS, 25.1 ps at FF | tile final report (4620d3e) |
 | Skew, chip-wide | <= 100 ps | 79.3 ps flat with extracted parasitics, 31.9 ps within a tile (estimate) | own-skew on both sign-off runs (743f049) |
 | Flat timing across the hierarchy | setup and hold >= 0 | setup -224.7 ps at SS, -7.4 ps at FF; hold +9.9 ps and +6.5 ps (open; estimate) | own-flat on both sign-off runs (743f049) |
 | Static IR drop | 3% at 1.25 x power-virus power | 1.75% (tile 0.20% + top 1.20% at the workload's power; estimate) | own-ir-sum on both sign-off runs |
 | Static IR drop, shares | tile 0.5%, top 1.9% | tile 0.198%, top 1.20% (estimate) | tile and top sign-off |
 | SLVT share | <= 28% of cells | tile 20.2%, top 0% | own-slvt on the final databases |
-| Tile outline | about 1.25:1 at 60% | 95.7 x 77.2 um (1.24:1), 60.0% at the floorplan, 68.2% routed | own-util (6d1138d) |
+| Tile outline | about 1.25:1 at 60% | 95.7 x 77.2 um (1.24:1), 60.0% at the floorplan, 68.8% routed | own-util (6d1138d), tile final report (4620d3e) |
 | Channels between tiles | <= 12 um | 4.536 um | top floorplan (6a031b5) |
 | Tile cells | 29,000 planned | 29,217 at synthesis, queue depth 20 | tile synthesis (6d1138d) |
 | Scan chains | every chain shifts | tile 4 x 1,290 flops, top 8 chains of 41,853 flops in all | own-scan on the final databases |
@@ -74,9 +74,13 @@ The following are not tested or not measured yet, and stand open:
 - A push in the exact cycle of a `REARM`.
 - The scan shift check runs in Verilator, which has two states, so an
   unknown value on a chain at power-up is not seen there.
-- The tile's detailed routing took 2 h 45 min on 8 threads (13,779
-  violations after the first pass), from 68% utilization after the tree and
-  the dense straps over the cores and queues.
+- The tile's detailed routing took 2 h 45 min on 8 threads and 2 h 22 min
+  on 12 (about 14,000 violations after the first pass), from 68%
+  utilization after the tree and the dense straps over the cores and queues.
+- The tile's timing view gives its input pins scalar setup and hold values
+  and no slew limit, so the top's own timing cannot see slew at a tile pin;
+  the top constrains slew on the whole design and flat timing checks the
+  paths across the boundary.
 
 ## Build and test
 
