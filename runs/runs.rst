@@ -25,6 +25,9 @@ tile routed            6d1138d  routed      -2.3   -5.6     +17.5  0         0  
 tile ECO, stopped      265cc0f  ECO route   n/a    n/a      n/a    n/a       n/a  n/a        tile_route.rst
 top trial, tree view   a8656fe  routed      +8.0   0        +9.2   0         0    847.4      top_route.rst
 top final              6a031b5  sign-off    -42.1  -42.1    +6.5   0         0    876.5      top_route.rst
+tile routed, margins   4620d3e  sign-off    -5.5   -12.5    +17.1  0         0    4800.6     tile_route.rst
+top trial, old tile    4cf24d6  sign-off    +50.7  0        +3.9   0         n/a  n/a        top_route.rst
+top final, new tile    4620d3e  sign-off    +25.9  0        +7.0   0         0    951.6      top_route.rst
 =====================  =======  ==========  =====  =======  =====  ========  ===  =========  ==============================
 
 The tiles' hold figures at placement are taken with ideal clocks before the

@@ -12,11 +12,14 @@ timeline reaches their stamp.
 ![Routed top, 396 x 212 um: eight tiles in two rows, SRAM pairs and the top's logic in the spine](runs/seq_top_routed.png)
 
 The design is **not signed off**. Both levels are routed at full size, the
-tile with queue depth 20, and both have had a sign-off run. The tile failed
-3 of the 27 checks that applied. The top failed 5 of the 27 that ran, with
-its DRC in a run apart and its coverage and mutants in CI. Every
-open item is listed with its figure in `signoff/pending`, and RTL freeze is
-declared below.
+tile with queue depth 20, and both have had a whole sign-off run on the
+build of commit 4620d3e. The tile passed 24 checks and left two open:
+setup (-5.5 ps on 4 endpoints) and slew (36 pins, worst 329.5 ps). The top
+passed 22 of the checks that ran, its timing, slew, crossings and
+constraints among them, and left two open: clock slew at TT (40 pins, worst
+140 ps) and the tile's own verdict. Its DRC runs apart, and its coverage and
+mutants run in CI. Every open item is listed with its figure in
+`signoff/pending`, and RTL freeze is declared below.
 
 ## Targets and results
 
@@ -26,16 +29,16 @@ measured figure, with the run and commit that gave it.
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
 | Core clock at SS, tile | 1.176 ns, setup slack >= 0 | -5.5 ps on 4 of 10,398 endpoints (open) | tile sign-off (4620d3e) |
-| Core clock at SS, top | 1.176 ns, setup slack >= 0 | -42.1 ps on 1 of 2,737 endpoints, a scan path (open; estimate) | top sign-off (126c68b) |
-| Hold at FF | >= 0 | tile +17.5 ps, top +6.5 ps (estimate) | tile and top sign-off |
+| Core clock at SS, top | 1.176 ns, setup slack >= 0 | +25.9 ps (estimate) | top sign-off (4620d3e) |
+| Hold at FF | >= 0 | tile +17.1 ps, top +7.0 ps (estimate) | tile and top sign-off (4620d3e) |
 | Throughput | <= 2.0 cycles per event | 2.0 | bench `workload` (6d1138d) |
 | Feedback latency | <= 14 cycles | 13 | bench `feedback`, top sign-off (126c68b) |
 | Skew, tile | <= 80 ps | 31.1 ps at SS, 25.1 ps at FF | tile final report (4620d3e) |
 | Skew, chip-wide | <= 100 ps | 79.3 ps flat with extracted parasitics, 31.9 ps within a tile (estimate) | own-skew on both sign-off runs (743f049) |
 | Flat timing across the hierarchy | setup and hold >= 0 | setup -224.7 ps at SS, -7.4 ps at FF; hold +9.9 ps and +6.5 ps (open; estimate) | own-flat on both sign-off runs (743f049) |
 | Static IR drop | 3% at 1.25 x power-virus power | 1.75% (tile 0.20% + top 1.20% at the workload's power; estimate) | own-ir-sum on both sign-off runs |
-| Static IR drop, shares | tile 0.5%, top 1.9% | tile 0.198%, top 1.20% (estimate) | tile and top sign-off |
-| SLVT share | <= 28% of cells | tile 20.2%, top 0% | own-slvt on the final databases |
+| Static IR drop, shares | tile 0.5%, top 1.9% | tile 0.195%, top 1.13% (estimate) | tile and top sign-off (4620d3e) |
+| SLVT share | <= 28% of cells | tile 20.1%, top 0% | own-slvt on the final databases (4620d3e) |
 | Tile outline | about 1.25:1 at 60% | 95.7 x 77.2 um (1.24:1), 60.0% at the floorplan, 68.8% routed | own-util (6d1138d), tile final report (4620d3e) |
 | Channels between tiles | <= 12 um | 4.536 um | top floorplan (6a031b5) |
 | Tile cells | 29,000 planned | 29,217 at synthesis, queue depth 20 | tile synthesis (6d1138d) |
@@ -44,19 +47,19 @@ measured figure, with the run and commit that gave it.
 | Mutants caught | 26 of 30 and 14 of 20 per level | tile 30 and 20, top 29 and 20 | CI (6a031b5) |
 
 Figures of the top rest on the SRAM's typical-only view, so they are
-estimates. The top's power at the workload is 73.2 mW and the tile's own
+estimates. The top's power at the workload is 73.5 mW and the tile's own
 3.46 mW.
 
-The tile's first whole sign-off run passed 24 checks, DRC and LVS among
-them, and failed three: `slack` (-2.3 ps at SS on three core paths),
-`electrical` (242 pins over the 320 ps slew limit at SS, worst 431 ps in a
-queue) and `structure` (22 unread bits of `reg_wdata`, now listed, and a net
-that kept the name of the port `scan_out[3]` after a port buffer, which the
-netlist wrote as a second driver of that port). An ECO stage
-(`make eco-tile`, `flow/seq_tile/eco.tcl`) repairs them on the routed
-database, but its first run routed the whole tile again and was stopped, so
-the tile's GDS and views are those from before the ECO and the three
-failures stay open. See `runs/tile_route.rst` and `runs/top_route.rst`.
+The tile's second build from its clock tree kept margins in repair (15 ps
+of setup, 20% of slew and capacitance), which took its slew misses from 242
+pins to 36, and renamed the net that had given `scan_out[3]` a second
+driver. The routed wires still took the setup margin on four paths of
+core 0, and the register files' read selects stay a few ps over the slew
+limit; both wait for a repair on the routed database, since the ECO stage
+(`make eco-tile`) still routes the whole tile again. The top's long wires
+are cut at 120 um, chain 0 ends on a clk flop, and its register leaves are
+split where they spread, though not yet far enough for clock slew. See
+`runs/tile_route.rst` and `runs/top_route.rst`.
 
 ## RTL freeze
 
