@@ -293,3 +293,33 @@ had nothing left to cover and are gone. Two items stay open:
 
 The flow's hold figure of -3.9 ps at FF on the host_clk inputs was not
 seen by sign-off, whose worst hold at FF was +7.0 ps.
+
+The project's own checks on both sign-off runs (commit 4620d3e)::
+
+   PASS own-scan   tile 4 chains of 1,290 flops; top 8 chains, 41,853 of 41,853 scan flops
+   PASS own-xreset seq_tile 64 cycles, seq_top 171 core and 18 host cycles, no control output unknown
+   PASS own-slvt   seq_tile 20.1%, seq_top 0.0%
+   PASS own-util   seq_tile 60.0% at the floorplan, 68.4% routed; seq_top 5.0%
+   PASS own-ir-sum tile 0.19% + top 1.13% = 1.32% at the workload's power, 1.65% at 1.25 times it
+   PASS own-feedback 13 cycles, at most 14
+   FAIL own-skew   chip-wide skew of clk 115.1 ps at SS (87.3 ps at FF); 34.7 ps within a tile
+   FAIL own-flat   func setup -31.5 ps at SS; shift hold -3.9 ps at FF
+
+Flat timing's setup miss is now 31.5 ps, on ``scan_in[3]`` and
+``scan_in[7]`` into the first scan flop of tiles 3 and 7 (the slew at the
+tile pins is within the limit); the tile's view, with scalar checks, read
++42.9 ps at the pin. The tile's own four endpoints follow at -5.5 ps. The
+shift-mode hold miss of 3.9 ps at FF is ``host_addr[14]`` into
+``u_bridge/host_address[14]``, which sign-off reads at +7.0 ps and the
+flow's final report at -3.9 ps. The chip-wide skew follows from the tiles'
+registers standing late after routing, as the flow's estimate showed.
+
+10. Open items
+==============
+
+* Clock slew at TT: leaves to be split on their estimated slew.
+* Chip-wide skew: the balance to be made again on the routed clock nets.
+* Flat setup on the scan inputs of the east tiles, and flat shift hold on
+  one host input.
+* The tile's setup and slew misses (``runs/tile_route.rst`` section 6).
+* The top's DRC: its run apart had not ended when this record was written.

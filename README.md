@@ -32,17 +32,17 @@ measured figure, with the run and commit that gave it.
 | Core clock at SS, top | 1.176 ns, setup slack >= 0 | +25.9 ps (estimate) | top sign-off (4620d3e) |
 | Hold at FF | >= 0 | tile +17.1 ps, top +7.0 ps (estimate) | tile and top sign-off (4620d3e) |
 | Throughput | <= 2.0 cycles per event | 2.0 | bench `workload` (6d1138d) |
-| Feedback latency | <= 14 cycles | 13 | bench `feedback`, top sign-off (126c68b) |
+| Feedback latency | <= 14 cycles | 13 | bench `feedback`, own-feedback on the top sign-off (4620d3e) |
 | Skew, tile | <= 80 ps | 31.1 ps at SS, 25.1 ps at FF | tile final report (4620d3e) |
-| Skew, chip-wide | <= 100 ps | 79.3 ps flat with extracted parasitics, 31.9 ps within a tile (estimate) | own-skew on both sign-off runs (743f049) |
-| Flat timing across the hierarchy | setup and hold >= 0 | setup -224.7 ps at SS, -7.4 ps at FF; hold +9.9 ps and +6.5 ps (open; estimate) | own-flat on both sign-off runs (743f049) |
-| Static IR drop | 3% at 1.25 x power-virus power | 1.75% (tile 0.20% + top 1.20% at the workload's power; estimate) | own-ir-sum on both sign-off runs |
+| Skew, chip-wide | <= 100 ps | 115.1 ps at SS flat with extracted parasitics (open), 34.7 ps within a tile (estimate) | own-skew on both sign-off runs (4620d3e) |
+| Flat timing across the hierarchy | setup and hold >= 0 | func setup -31.5 ps at SS (scan inputs of tiles 3 and 7), +186.3 ps at FF; hold +10.0 ps at FF in func, -3.9 ps in shift (open; estimate) | own-flat on both sign-off runs (4620d3e) |
+| Static IR drop | 3% at 1.25 x power-virus power | 1.65% (tile 0.19% + top 1.13% = 1.32% at the workload's power; estimate) | own-ir-sum on both sign-off runs (4620d3e) |
 | Static IR drop, shares | tile 0.5%, top 1.9% | tile 0.195%, top 1.13% (estimate) | tile and top sign-off (4620d3e) |
 | SLVT share | <= 28% of cells | tile 20.1%, top 0% | own-slvt on the final databases (4620d3e) |
 | Tile outline | about 1.25:1 at 60% | 95.7 x 77.2 um (1.24:1), 60.0% at the floorplan, 68.8% routed | own-util (6d1138d), tile final report (4620d3e) |
 | Channels between tiles | <= 12 um | 4.536 um | top floorplan (6a031b5) |
 | Tile cells | 29,000 planned | 29,217 at synthesis, queue depth 20 | tile synthesis (6d1138d) |
-| Scan chains | every chain shifts | tile 4 x 1,290 flops, top 8 chains of 41,853 flops in all | own-scan on the final databases |
+| Scan chains | every chain shifts | tile 4 x 1,290 flops, top 8 chains of 41,853 flops in all | own-scan on the final databases (4620d3e) |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | CI (6a031b5) |
 | Mutants caught | 26 of 30 and 14 of 20 per level | tile 30 and 20, top 29 and 20 | CI (6a031b5) |
 
