@@ -322,4 +322,6 @@ registers standing late after routing, as the flow's estimate showed.
 * Flat setup on the scan inputs of the east tiles, and flat shift hold on
   one host input.
 * The tile's setup and slew misses (``runs/tile_route.rst`` section 6).
-* The top's DRC: its run apart had not ended when this record was written.
+* The top's DRC: its run apart (``signoff run --only drc``, 3 threads) had
+  read 60 of its 176 windows in 40 minutes when it was stopped, so the top's
+  DRC is not judged.
