@@ -17,7 +17,8 @@ build of commit 4620d3e. The tile passed 24 checks and left two open:
 setup (-5.5 ps on 4 endpoints) and slew (36 pins, worst 329.5 ps). The top
 passed 22 of the checks that ran, its timing, slew, crossings and
 constraints among them, and left two open: clock slew at TT (40 pins, worst
-140 ps) and the tile's own verdict. Its DRC runs apart, and its coverage and
+140 ps) and the tile's own verdict. Its DRC runs apart and is not judged
+(the last run was stopped after 60 of 176 windows), and its coverage and
 mutants run in CI. Every open item is listed with its figure in
 `signoff/pending`, and RTL freeze is declared below.
 
