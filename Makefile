@@ -8,7 +8,7 @@ FLOW_HOME     ?= /opt/orfs/flow
 NUM_CORES     ?= 8
 # Thread counts of the two flows, pinned, since runs repeat exactly only at
 # a fixed count; the tile's detailed routing takes most of a build.
-TILE_CORES    ?= 12
+TILE_CORES    ?= 14
 TOP_CORES     ?= 10
 
 SHELL         := /usr/bin/env bash

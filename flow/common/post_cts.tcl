@@ -19,6 +19,7 @@ estimate_parasitics -placement
 set ::env(SETUP_SLACK_MARGIN) 15
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 20
+source $::env(FLOW_COMMON)/fanout.tcl
 repair_design_helper
 
 repair_timing_helper

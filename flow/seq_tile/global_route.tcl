@@ -20,3 +20,4 @@ set_global_routing_layer_adjustment M6 0.15
 set ::env(SETUP_SLACK_MARGIN) 15
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 20
+source $::env(FLOW_COMMON)/fanout.tcl

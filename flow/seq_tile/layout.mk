@@ -36,5 +36,10 @@ export SCAN_CHAINS            = 4
 export SCAN_NOT_LAST          = *stage1_q*
 export SKIP_REPORT_METRICS    = 1
 
+# Design repair splits nets of more loads than this (fanout.tcl), from the
+# repair after global placement onward.
+export FLOW_MAX_FANOUT        = 32
+export PRE_RESIZE_TCL         = $(FLOW_COMMON)/fanout.tcl
+
 include $(TILE_FLOW)/clock.mk
 include $(TILE_FLOW)/route.mk

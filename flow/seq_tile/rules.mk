@@ -63,9 +63,10 @@ TILE_FLOORPLAN_INPUTS = flow/seq_tile/layout.mk flow/seq_tile/outline.tcl flow/s
                         flow/seq_tile/pdn.tcl flow/seq_tile/pdn_dense.tcl flow/common/scan_replace.tcl \
                         flow/common/parasitics.tcl
 TILE_PLACE_INPUTS     = flow/seq_tile/layout.mk flow/seq_tile/global_place.tcl flow/common/scan_stitch.tcl \
-                        flow/common/supplies.tcl
-TILE_CTS_INPUTS       = flow/seq_tile/clock.mk flow/common/post_cts.tcl flow/common/scan_reorder.tcl
-TILE_ROUTE_INPUTS     = flow/seq_tile/route.mk flow/seq_tile/global_route.tcl
+                        flow/common/supplies.tcl flow/common/fanout.tcl
+TILE_CTS_INPUTS       = flow/seq_tile/clock.mk flow/common/post_cts.tcl flow/common/scan_reorder.tcl \
+                        flow/common/fanout.tcl
+TILE_ROUTE_INPUTS     = flow/seq_tile/route.mk flow/seq_tile/global_route.tcl flow/common/fanout.tcl
 
 $(TILE_KEYS)/synth.key: FORCE
 	$(call content_key,$(TILE_SYNTH_INPUTS),$(TILE_PARAMS) $(TILE_DONT_USE))
