@@ -11,31 +11,32 @@ setup at SS and hold at FF, in mode ``func``, in ps. Figures of the top
 rest on the SRAM's typical-only view and on the tile's abstract, so they are
 estimates.
 
-=====================  =======  ==========  =====  =======  =====  ========  ===  =========  ==============================
-Run                    Commit   Stage       WNS    TNS      Hold   Overflow  DRC  Area um2   Record
-=====================  =======  ==========  =====  =======  =====  ========  ===  =========  ==============================
-tile synthesis, d16    4e7f014  synthesis   n/a    n/a      n/a    n/a       n/a  3547.6     tile_trial_synthesis.rst
-tile placement         c9e08c2  placement   +79.0  0        -9.8   n/a       n/a  3796.5     tile_place.rst
-top placement          99be5a7  placement   +154   0        +1.9   n/a       n/a  675.2      top_place.rst
-tile synthesis, d20    6d1138d  synthesis   n/a    n/a      n/a    n/a       n/a  3835.4     tile_trial_synthesis.rst
-tile placement, d20    6d1138d  placement   +57.2  0        -9.2   n/a       n/a  4126.9     tile_route.rst
-tile global route 1    6d1138d  global rt.  n/a    n/a      n/a    8         n/a  4765.3     tile_route.rst
-tile global route 2    6d1138d  global rt.  +1.6   0        +18.8  0         n/a  4785.7     tile_route.rst
-tile routed            6d1138d  routed      -2.3   -5.6     +17.5  0         0    4785.7     tile_route.rst
-tile ECO, stopped      265cc0f  ECO route   n/a    n/a      n/a    n/a       n/a  n/a        tile_route.rst
-top trial, tree view   a8656fe  routed      +8.0   0        +9.2   0         0    847.4      top_route.rst
-top final              6a031b5  sign-off    -42.1  -42.1    +6.5   0         0    876.5      top_route.rst
-tile routed, margins   4620d3e  sign-off    -5.5   -12.5    +17.1  0         0    4800.6     tile_route.rst
-top trial, old tile    4cf24d6  sign-off    +50.7  0        +3.9   0         n/a  n/a        top_route.rst
-top final, new tile    4620d3e  sign-off    +25.9  0        +7.0   0         0    951.6      top_route.rst
-tile Vt-swap ECO       1377a67  sign-off    +20.7  0        +17.1  0         0    4800.6     tile_route.rst
-top, trimmed clock     6dee32f  sign-off    +4.4   0        +6.3   0         n/a  998.2      top_route.rst
-=====================  =======  ==========  =====  =======  =====  ========  ===  =========  ==============================
+=====================  =======  ==========  =====  =======  =====  ========  ====  =========  ==============================
+Run                    Commit   Stage       WNS    TNS      Hold   Overflow  DRC   Area um2   Record
+=====================  =======  ==========  =====  =======  =====  ========  ====  =========  ==============================
+tile synthesis, d16    4e7f014  synthesis   n/a    n/a      n/a    n/a       n/a   3547.6     tile_trial_synthesis.rst
+tile placement         c9e08c2  placement   +79.0  0        -9.8   n/a       n/a   3796.5     tile_place.rst
+top placement          99be5a7  placement   +154   0        +1.9   n/a       n/a   675.2      top_place.rst
+tile synthesis, d20    6d1138d  synthesis   n/a    n/a      n/a    n/a       n/a   3835.4     tile_trial_synthesis.rst
+tile placement, d20    6d1138d  placement   +57.2  0        -9.2   n/a       n/a   4126.9     tile_route.rst
+tile global route 1    6d1138d  global rt.  n/a    n/a      n/a    8         n/a   4765.3     tile_route.rst
+tile global route 2    6d1138d  global rt.  +1.6   0        +18.8  0         n/a   4785.7     tile_route.rst
+tile routed            6d1138d  routed      -2.3   -5.6     +17.5  0         0     4785.7     tile_route.rst
+tile ECO, stopped      265cc0f  ECO route   n/a    n/a      n/a    n/a       n/a   n/a        tile_route.rst
+top trial, tree view   a8656fe  routed      +8.0   0        +9.2   0         0     847.4      top_route.rst
+top final              6a031b5  sign-off    -42.1  -42.1    +6.5   0         0     876.5      top_route.rst
+tile routed, margins   4620d3e  sign-off    -5.5   -12.5    +17.1  0         0     4800.6     tile_route.rst
+top trial, old tile    4cf24d6  sign-off    +50.7  0        +3.9   0         n/a   n/a        top_route.rst
+top final, new tile    4620d3e  sign-off    +25.9  0        +7.0   0         0     951.6      top_route.rst
+tile Vt-swap ECO       1377a67  sign-off    +20.7  0        +17.1  0         0     4800.6     tile_route.rst
+top, trimmed clock     6dee32f  sign-off    +4.4   0        +6.3   0         pass  998.2      top_route.rst
+top, setup trim        cb111bb  sign-off    +20.2  0        +6.3   0         pass  998.2      top_route.rst
+=====================  =======  ==========  =====  =======  =====  ========  ====  =========  ==============================
 
 The tiles' hold figures at placement are taken with ideal clocks before the
 clock tree. The trial top's timing is that of its global route, on a tile
 view written from the tile's clock-tree database, and its DRC count is the
 router's. The final top's timing is the sign-off run's, at SS and FF on the
-routed tile's views, and its area is that of its own logic. The top's DRC
-has not run on its latest build.
+routed tile's views, and its area is that of its own logic. The DRC of
+the top of commit 6dee32f ran on its own after the rest of its sign-off.
 The top's area is that of its own logic, without tiles and SRAMs.

@@ -24,7 +24,7 @@ seq_top,hold_slack_ns,0.00634
 seq_top,max_delays_ns,19.176
 seq_top,period_ns,1.176
 seq_top,power_mw,73.9812
-seq_top,setup_slack_ns,0.004434
+seq_top,setup_slack_ns,0.02023
 seq_top,synth_cells,4792
 seq_top,timed_endpoints,6100
 seq_top,wire_length_um,303074

@@ -244,3 +244,33 @@ attempt in place. Electrical stays open::
 (the same in mode ``shift``): the two read-select nets above, whose wire
 makes the slew. Their split is to come before routing, in the repair after
 global routing, in the next build from the tree.
+
+8. Split on the routed database, second trial
+=============================================
+
+A second trial of the split, not committed, ran on the routed tile of
+section 7 with the stage's extraction in a session of its own and the
+split applied in another, as the threshold-voltage swaps are. It found
+three nets over 300 ps and put a ``BUFx6f_ASAP7_75t_L`` at the centre of
+the loads beyond 15 um of each driver::
+
+   u_core0/net2220   76 of 78 loads   buffer at 12.31, 36.34 um
+   u_core1/net2519   53 of 54 loads   buffer at 79.71, 37.48 um
+   u_queue0/net2815  22 of 22 loads   buffer at 21.57, 48.05 um
+
+The buffers were legalised within 2.6 um of those points, with every other
+cell locked, and only the touched nets lost their wires. The detailed
+router on 8 threads read 879 violations after its first pass (37 min) and
+698 after its second (33 min). The routed tile of section 7, read into the
+detailed router unchanged (``-droute_end_iter 0``), shows 678 markers of
+its own (253 on M1, 425 of metal spacing on M2), which sign-off's DRC
+passes; so the split's own share was about 200 after the first pass and
+about 20 after the second. Every pass reads the whole tile, since those
+markers lie all over it, which makes each about half an hour. The trial
+stopped in its second pass, when its run ended, and was not finished.
+
+The split therefore comes before routing: the flow's design repair now
+splits every net of more than 32 loads (``flow/common/fanout.tcl``), from
+the repair after global placement through the repair after global routing.
+The limit is the flow's alone, since sign-off reads the constraints
+without it. Section 9 gives the build from synthesis with it.

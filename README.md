@@ -12,15 +12,16 @@ timeline reaches their stamp.
 ![Routed top, 396 x 212 um: eight tiles in two rows, SRAM pairs and the top's logic in the spine](runs/seq_top_routed.png)
 
 The design is **not signed off**. Both levels are routed at full size, the
-tile with queue depth 20, and both have had a sign-off run on their latest
-builds: the tile (commit 1377a67) a whole one, which passed 25 checks and
-left slew open (9 pins at SS, worst 322.4 ps, and 49 at FF, on two
-register-file nets whose wire makes the slew); the top (commit 6dee32f)
-every check but coverage and mutants, which run in CI, and DRC, which has
-not run on this build. The top passed all 26 of those checks, its setup
-(+4.4 ps at SS), hold, clock slew (28.7 ps at TT) and electrical among them,
-and stays open only on the tile's verdict (`levels`). Every own check passed
-on both sign-off runs, chip-wide skew (82.5 ps) and flat timing among them.
+tile with queue depth 20, and both have had a whole sign-off run on their
+latest builds. The tile (commit 1377a67) passed 25 checks and left slew
+open (9 pins at SS, worst 322.4 ps, and 49 at FF, on two register-file
+nets whose wire makes the slew). The top (commit cb111bb) passed 29 checks,
+DRC, setup (+20.2 ps at SS), hold, clock slew and electrical among them,
+and stays open only on the tile's verdict (`levels`). Every own check
+passed on the sign-off runs of the tile at 1377a67 and the top at 6dee32f,
+chip-wide skew (82.5 ps) and flat timing among them; on the top at
+cb111bb, which differs from it by two cells of another threshold voltage,
+scan, the four-state reset, SLVT share and utilization have run and passed.
 Every open item is listed with its figure in `signoff/pending`, and RTL
 freeze is declared below.
 
@@ -32,8 +33,8 @@ measured figure, with the run and commit that gave it.
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
 | Core clock at SS, tile | 1.176 ns, setup slack >= 0 | +20.7 ps | tile sign-off (1377a67) |
-| Core clock at SS, top | 1.176 ns, setup slack >= 0 | +4.4 ps (estimate) | top sign-off (6dee32f) |
-| Hold at FF | >= 0 | tile +17.1 ps, top +6.3 ps (estimate) | tile sign-off (1377a67), top sign-off (6dee32f) |
+| Core clock at SS, top | 1.176 ns, setup slack >= 0 | +20.2 ps (estimate) | top sign-off (cb111bb) |
+| Hold at FF | >= 0 | tile +17.1 ps, top +6.3 ps (estimate) | tile sign-off (1377a67), top sign-off (cb111bb) |
 | Throughput | <= 2.0 cycles per event | 2.0 | bench `workload` (6d1138d) |
 | Feedback latency | <= 14 cycles | 13 | bench `feedback`, own-feedback on the top sign-off (6dee32f) |
 | Skew, tile | <= 80 ps | 31.1 ps at SS, 25.1 ps at FF | tile final report (1377a67) |
@@ -83,8 +84,6 @@ The following are not tested or not measured yet, and stand open:
 - The tile's detailed routing took 2 h 45 min on 8 threads and 2 h 22 min
   on 12 (about 14,000 violations after the first pass), from 68%
   utilization after the tree and the dense straps over the cores and queues.
-- The top's DRC has not run on its latest build (commit 6dee32f); on the
-  build before it, a run of its own was stopped after 60 of 176 windows.
 - Both ECO stages decide their swaps in a session that extracts the routed
   database and apply them in another, since the extraction rewrites the
   wires that it reads; a repair that needs new wires on a routed database
