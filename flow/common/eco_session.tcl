@@ -3,11 +3,11 @@
 # ==========================================================================
 
 # Sourced at the top level by a script that decides an ECO on a routed
-# level (the top's clock_trim.tcl). The session reads the routed database
-# and times it in functional mode at SS and FF with its own extraction. The
-# extraction rewrites the database's wires, so no database is written from
-# such a session: the decisions go to a list, which a session of its own
-# applies.
+# level (the tile's eco.tcl, the top's clock_trim.tcl). The session reads
+# the routed database and times it in functional mode at SS and FF with its
+# own extraction. The extraction rewrites the database's wires, so no
+# database is written from such a session: the decisions go to a list,
+# which a session of its own applies.
 #
 # Inputs (environment):
 #   ECO_DB                    routed database

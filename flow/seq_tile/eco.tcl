@@ -24,30 +24,9 @@
 #   ECO_REPORT                list of the swaps (written)
 #   RCX_RULES, FLOW_COMMON, PLATFORM_DIR
 
-# Liberty warnings on timing groups of output pins
-suppress_message STA 1212
-
-read_db $::env(ECO_DB)
-
-define_corners WC BC
-foreach corner {WC BC} {
-    foreach library $::env(ECO_${corner}_LIBS) {
-        read_liberty -corner $corner $library
-    }
-}
-
-# Functional mode: scan_en held low, as sign-off times it
-set ::env(SCAN_EN_FREE) 0
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-source $::env(FLOW_COMMON)/parasitics.tcl
-set_propagated_clock [all_clocks]
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(ECO_SPEF)
-read_spef -corner WC $::env(ECO_SPEF)
-read_spef -corner BC $::env(ECO_SPEF)
+# The session: routed database, both corners, functional mode, extraction
+source $::env(FLOW_COMMON)/eco_session.tcl
+source $::env(FLOW_COMMON)/vt_setup.tcl
 
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin  $::env(ECO_HOLD_MARGIN)
@@ -161,34 +140,19 @@ reread_parasitics
 # Nets still over the target after their driver's swap
 utl::info FLW 907 "slew: [dict size [slew_nets]] nets over $slew_target ps after the swaps"
 
-# Setup: on the worst path, the slowest cell that has a twin, one at a time
-for {set step 1} {$step <= 400} {incr step} {
-    set ends [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 \
-                  -slack_max $setup_margin -sort_by_slack]
-    if {[llength $ends] == 0} { break }
-    set best ""
-    set best_delay 0
-    set previous ""
-    foreach point [get_property [lindex $ends 0] points] {
-        set pin [get_property $point pin]
-        set arrival [get_property $point arrival]
-        if {$previous ne "" && [sta::pin_direction $pin] eq "output" && ![$pin is_top_level_port]} {
-            set inst [sta::sta_to_db_inst [$pin instance]]
-            set delay [expr {$arrival - $previous}]
-            if {$delay > $best_delay && [slvt_twin $inst] ne "" && [hold_slack $inst] > $hold_margin} {
-                set best $inst
-                set best_delay $delay
-            }
-        }
-        set previous $arrival
-    }
-    if {$best eq ""} {
-        utl::warn FLW 904 "setup: no cell left to swap on the path to\
-            [get_full_name [get_property [lindex $ends 0] endpoint]]"
-        break
-    }
-    swap $best [slvt_twin $best] setup
+# Setup: on the worst path, the slowest cell that has a twin, one at a time,
+# with the parasitics read again after each swap
+proc setup_twin {inst} {
+    global hold_margin
+    set twin [slvt_twin $inst]
+    if {$twin ne "" && [hold_slack $inst] > $hold_margin} { return $twin }
+    return ""
 }
+proc setup_swap {inst twin} {
+    swap $inst $twin setup
+    reread_parasitics
+}
+vt_setup_swaps $setup_margin setup_twin setup_swap
 utl::info FLW 905 "setup: [llength [lsearch -all -index 3 $swaps setup]] cells swapped"
 reread_parasitics
 

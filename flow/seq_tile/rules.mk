@@ -90,7 +90,7 @@ $(TILE_KEYS)/fill.key: FORCE
 	$(call content_key,,$(TILE_FILL))
 
 $(TILE_KEYS)/eco.key: FORCE
-	$(call content_key,flow/seq_tile/eco.tcl flow/seq_tile/eco_apply.tcl constraints/seq_tile.func.sdc,$(TILE_ECO_SETTINGS))
+	$(call content_key,flow/seq_tile/eco.tcl flow/seq_tile/eco_apply.tcl flow/common/eco_session.tcl flow/common/vt_setup.tcl flow/common/parasitics.tcl constraints/seq_tile.func.sdc,$(TILE_ECO_SETTINGS))
 
 # --------------------------------------------------------------------------
 # Stages
