@@ -31,6 +31,7 @@ top final, new tile    4620d3e  sign-off    +25.9  0        +7.0   0         0  
 tile Vt-swap ECO       1377a67  sign-off    +20.7  0        +17.1  0         0     4800.6     tile_route.rst
 top, trimmed clock     6dee32f  sign-off    +4.4   0        +6.3   0         pass  998.2      top_route.rst
 top, setup trim        cb111bb  sign-off    +20.2  0        +6.3   0         pass  998.2      top_route.rst
+tile, fanout limit     f30b6b4  sign-off    +12.3  0        +14.8  0         pass  4826.5     tile_route.rst
 =====================  =======  ==========  =====  =======  =====  ========  ====  =========  ==============================
 
 The tiles' hold figures at placement are taken with ideal clocks before the

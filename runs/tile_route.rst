@@ -274,3 +274,50 @@ splits every net of more than 32 loads (``flow/common/fanout.tcl``), from
 the repair after global placement through the repair after global routing.
 The limit is the flow's alone, since sign-off reads the constraints
 without it. Section 9 gives the build from synthesis with it.
+
+9. Build from synthesis with the fanout limit
+=============================================
+
+``make final-tile tile-views`` (commit f30b6b4, 14 threads) built the tile
+from synthesis. The repair after global placement found 276 nets over the
+fanout limit of 32 and split them with 452 buffers (+0.8% of area); the
+repair after the tree found one more. Global routing had no overflow (M2
+at 70.9%, M3 at 64.9% of the resources) and read setup +15.1 ps at SS and
+hold +20.0 ps at FF, at 69.2% utilization. Detailed routing took 2 h 4 min
+(7,423 s) to no violation::
+
+   [INFO DRT-0199]   Number of violations = 14084.
+   [INFO DRT-0199]   Number of violations = 2846.
+   [INFO DRT-0199]   Number of violations = 2158.
+   [INFO DRT-0199]   Number of violations = 120.
+   [INFO DRT-0199]   Number of violations = 14.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The threshold-voltage stage, which now shares its session and its setup
+loop with the top's trim, found no pin over the 320 ps limit and two nets
+over its own target of 300 ps::
+
+   [INFO FLW-0901] before: setup WNS -5.8 ps, hold WNS 14.4 ps, 0 slew violations
+   [INFO FLW-0903] slew round 1: 2 nets over 300 ps, 2 drivers swapped
+   [INFO FLW-0905] setup: 6 cells swapped
+   [INFO FLW-0901] after, functional mode: setup WNS 12.3 ps, hold WNS 14.4 ps, 0 slew violations
+
+The flow's final report read setup +12.3 ps at SS (``u_core0/ex_a_value[4]``),
+hold +14.4 ps at FF, skew 29.1 ps at SS and 30.2 ps at FF, 33,616 cells
+(4,855.0 um2 with taps, 69.2%) and 20.2% SLVT cells.
+
+The whole sign-off run of this tile (commit f30b6b4, ``-j 4``, 46 min)
+passed::
+
+   SIGNOFF PASS seq_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   setup_slack_ns=0.012282 hold_slack_ns=0.014786 power_mw=3.4966 cell_area_um2=4826.5
+
+Electrical passed on every item at SS, TT and FF: no pin is over the slew
+limit, where the tile of section 7 had 9 at SS and 49 at FF. An earlier
+run of the same build failed electrical only on its pending row, under
+which nothing failed any more; the row was removed and the run repeated.
+DRC passed (36 of the die's 80 windows drawn; 27,171 markers in 14 rules
+that stock blocks break too, not judged), as did LVS, routing, equivalence,
+gate-level simulation, bench, coverage, mutants and IR drop (0.20%).
