@@ -456,8 +456,51 @@ The whole sign-off run of this top (commit cb111bb, ``-j 8``, about
   ``runs/coverage.rst`` section 3.
 * levels: open on the tile's verdict (``runs/tile_route.rst`` section 7).
 
-13. Open items
+13. Top on the tile of the fanout limit
+=======================================
+
+``make final-top top-views`` (commit 9b0b8b4, 10 threads) rebuilt the top
+from synthesis on the views of the signed-off tile of
+``runs/tile_route.rst`` section 9. Global routing had no overflow, and its
+hold repair ended with 19.7 ps to spare against a margin of 20 ps
+(RSZ-0064). Detailed routing took 93 min to no violation (2,270, 395, 232,
+8, 2, 1, 1 and 0 after each pass). The trim read, with its own extraction
+and both corners loaded::
+
+   [INFO FLW-0112] clk before, WC 558.2 to 643.5 ps (85.2), BC 328.0 to 413.0 ps (85.1), setup WNS 29.8 ps, hold WNS -5.7 ps
+   [INFO FLW-0112] clk pass 1: 1 buffers swapped, WC 570.4 to 643.3 ps (72.9), BC 332.5 to 413.0 ps (80.5), setup WNS 43.0 ps, hold WNS -5.7 ps
+   [INFO FLW-0112] host_clk pass 1: 6 buffers swapped, WC 202.1 to 231.3 ps (29.2), BC 112.0 to 146.6 ps (34.7), setup WNS 43.0 ps, hold WNS -5.7 ps
+   [INFO FLW-0113] slew round 1: 3 drivers of nets over 300 ps, 3 swapped
+   [INFO FLW-0114] setup: 0 cells swapped on paths under 15 ps
+
+Two findings stop this top short of sign-off:
+
+* The trim's list could not be applied: one of its clock buffers is named
+  after a net inside the bridge (``clkbuf_0_u_bridge\/rdata_clk``), and
+  the list's lines were read back as Tcl lists, which drop the escape
+  (FLW-0908). The list is now written one Tcl list a line (commit of this
+  record); the rewritten list of this run applied all ten swaps to the
+  routed database in a trial session (FLW-0912).
+* Hold at FF misses at the first scan flops of tiles 0 and 4, on the path
+  from ``scan_in[0]`` and ``scan_in[4]`` through one input buffer to the
+  tile's ``scan_in[0]``, whose hold time in the tile's fast view is
+  80.9 ps. With the FF corner alone loaded, as sign-off times it, and the
+  trim's parasitics::
+
+     scan_in[0] -> u_tile_0/scan_in[0]   arrival 350.2 ps, required 359.5 ps, slack -9.4 ps
+     scan_in[4] -> u_tile_4/scan_in[0]   arrival 353.1 ps, required 359.7 ps, slack -6.6 ps
+
+  Global routing's repair, with both corners in one session, had read
+  these checks met; the difference between the two readings has not been
+  traced yet. The next path, inside the bridge, has 19.8 ps.
+
+The top has therefore had no sign-off run on this tile: its last whole run
+is that of section 12, on the tile of ``runs/tile_route.rst`` section 7.
+
+14. Open items
 ==============
 
-* The tile's slew on two read-select nets (``runs/tile_route.rst``
-  sections 7 and 8), and so the top's ``levels``.
+* Hold at the scan inputs of tiles 0 and 4 on the new tile (section 13):
+  delay on the two input paths, and the reason why the flow's repair read
+  them met.
+* The top's build, trim and whole sign-off run on the signed-off tile.

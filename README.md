@@ -11,19 +11,19 @@ timeline reaches their stamp.
 
 ![Routed top, 396 x 212 um: eight tiles in two rows, SRAM pairs and the top's logic in the spine](runs/seq_top_routed.png)
 
-The design is **not signed off**. Both levels are routed at full size, the
-tile with queue depth 20, and both have had a whole sign-off run on their
-latest builds. The tile (commit 1377a67) passed 25 checks and left slew
-open (9 pins at SS, worst 322.4 ps, and 49 at FF, on two register-file
-nets whose wire makes the slew). The top (commit cb111bb) passed 29 checks,
-DRC, setup (+20.2 ps at SS), hold, clock slew and electrical among them,
-and stays open only on the tile's verdict (`levels`). Every own check
-passed on the sign-off runs of the tile at 1377a67 and the top at 6dee32f,
-chip-wide skew (82.5 ps) and flat timing among them; on the top at
-cb111bb, which differs from it by two cells of another threshold voltage,
-scan, the four-state reset, SLVT share and utilization have run and passed.
-Every open item is listed with its figure in `signoff/pending`, and RTL
-freeze is declared below.
+The design is **not signed off**: the tile is, the top is not yet. The
+tile (commit f30b6b4), built from synthesis with a fanout limit in the
+flow's repair, passed its whole sign-off run (SIGNOFF PASS, 27 checks;
+setup +12.3 ps at SS, hold +14.8 ps at FF, no pin over the slew limit).
+The top's last whole run (commit cb111bb) passed 29 checks, DRC, setup
+(+20.2 ps), hold and electrical among them, on the tile before it, and was
+open only on that tile's verdict (`levels`). Rebuilt on the signed-off
+tile, the top routed to no violation, but its trim reads hold misses of
+up to 9.4 ps at FF at the scan inputs of tiles 0 and 4, and it has had no
+sign-off run yet. Every own check passed on the sign-off runs of the tile
+at 1377a67 and the top at 6dee32f; on the signed-off tile, scan and the
+four-state reset have run and passed. Every open item is listed with its
+figure in `signoff/pending`, and RTL freeze is declared below.
 
 ## Targets and results
 
@@ -32,38 +32,38 @@ measured figure, with the run and commit that gave it.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock at SS, tile | 1.176 ns, setup slack >= 0 | +20.7 ps | tile sign-off (1377a67) |
-| Core clock at SS, top | 1.176 ns, setup slack >= 0 | +20.2 ps (estimate) | top sign-off (cb111bb) |
-| Hold at FF | >= 0 | tile +17.1 ps, top +6.3 ps (estimate) | tile sign-off (1377a67), top sign-off (cb111bb) |
+| Core clock at SS, tile | 1.176 ns, setup slack >= 0 | +12.3 ps | tile sign-off (f30b6b4) |
+| Core clock at SS, top | 1.176 ns, setup slack >= 0 | +20.2 ps on the tile of 1377a67 (estimate) | top sign-off (cb111bb) |
+| Hold at FF | >= 0 | tile +14.8 ps; top +6.3 ps on the tile of 1377a67, -9.4 ps on the tile of f30b6b4 (estimates) | tile sign-off (f30b6b4), top sign-off (cb111bb), top trim session (9b0b8b4) |
 | Throughput | <= 2.0 cycles per event | 2.0 | bench `workload` (6d1138d) |
 | Feedback latency | <= 14 cycles | 13 | bench `feedback`, own-feedback on the top sign-off (6dee32f) |
-| Skew, tile | <= 80 ps | 31.1 ps at SS, 25.1 ps at FF | tile final report (1377a67) |
+| Skew, tile | <= 80 ps | 29.1 ps at SS, 30.2 ps at FF | tile final report (f30b6b4) |
 | Skew, chip-wide | <= 100 ps | 82.5 ps at SS flat with extracted parasitics, 34.7 ps within a tile (estimate) | own-skew on both sign-off runs (6dee32f) |
 | Flat timing across the hierarchy | setup and hold >= 0 | func setup +4.0 ps at SS, hold +6.3 ps at FF; shift met (estimate) | own-flat on both sign-off runs (6dee32f) |
 | Static IR drop | 3% at 1.25 x power-virus power | 1.79% (tile 0.19% + top 1.24% = 1.43% at the workload's power; estimate) | own-ir-sum on both sign-off runs (6dee32f) |
-| Static IR drop, shares | tile 0.5%, top 1.9% | tile 0.195%, top 1.24% (estimate) | tile sign-off (1377a67), top sign-off (6dee32f) |
-| SLVT share | <= 28% of cells | tile 20.1%, top 1 cell (0.0%) | own-slvt on the final databases (6dee32f) |
-| Tile outline | about 1.25:1 at 60% | 95.7 x 77.2 um (1.24:1), 60.0% at the floorplan, 68.8% routed | own-util (6d1138d), tile final report (1377a67) |
+| Static IR drop, shares | tile 0.5%, top 1.9% | tile 0.20%, top 1.24% (estimate) | tile sign-off (f30b6b4), top sign-off (6dee32f) |
+| SLVT share | <= 28% of cells | tile 20.2%; top 1 cell (0.0%) | tile final report (f30b6b4); own-slvt on the final databases (6dee32f) |
+| Tile outline | about 1.25:1 at 60% | 95.7 x 77.2 um (1.24:1), 60.0% at the floorplan, 69.2% routed | own-util (6d1138d), tile final report (f30b6b4) |
 | Channels between tiles | <= 12 um | 4.536 um | top floorplan (6a031b5) |
 | Tile cells | 29,000 planned | 29,217 at synthesis, queue depth 20 | tile synthesis (6d1138d) |
-| Scan chains | every chain shifts | tile 4 x 1,290 flops, top 8 chains of 41,853 flops in all | own-scan on the final databases (6dee32f) |
+| Scan chains | every chain shifts | tile 4 x 1,290 flops; top 8 chains of 41,853 flops in all | own-scan on the final databases (tile f30b6b4, top 6dee32f) |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | CI (6a031b5) |
 | Mutants caught | 26 of 30 and 14 of 20 per level | tile 30 and 20, top 29 and 20 | CI (6a031b5) |
 
 Figures of the top rest on the SRAM's typical-only view, so they are
-estimates. The top's power at the workload is 74.0 mW and the tile's own
-3.46 mW.
+estimates. The top's power at the workload is 74.0 mW (cb111bb) and the
+tile's own 3.50 mW (f30b6b4).
 
-The routed tile is repaired by threshold voltage (`flow/seq_tile/eco.tcl`):
-six cells became their SLVT twin, which keeps every wire, and setup went
-from -5.5 to +20.7 ps. Two register-file read-select nets stay a few ps
-over the slew limit, since there the wire itself makes the slew; splitting
-them on the routed database failed in detailed routing, so the split is to
-be made before routing. The top's clock leaves are now split past the tree
-builder's dummy loads, and a stage on the routed top (`clock_trim.tcl`)
-evens out the clock arrivals and repairs slew by threshold voltage, with no
-new wires. See `runs/tile_route.rst` section 7 and `runs/top_route.rst`
-section 11.
+The tile's flow splits every net of more than 32 loads in its design
+repair (`flow/common/fanout.tcl`), which took the two long register-file
+read-select nets under the slew limit before routing; the routed tile is
+then repaired by threshold voltage (`flow/seq_tile/eco.tcl`): eight cells
+became their SLVT twin, which keeps every wire, and setup went from -5.8
+to +12.3 ps. The top's clock leaves are split past the tree builder's
+dummy loads, and a stage on the routed top (`clock_trim.tcl`) evens out
+the clock arrivals and repairs slew and setup by threshold voltage, with
+no new wires. See `runs/tile_route.rst` section 9 and `runs/top_route.rst`
+sections 12 and 13.
 
 ## RTL freeze
 
@@ -81,9 +81,10 @@ The following are not tested or not measured yet, and stand open:
 - A push in the exact cycle of a `REARM`.
 - The scan shift check runs in Verilator, which has two states, so an
   unknown value on a chain at power-up is not seen there.
-- The tile's detailed routing took 2 h 45 min on 8 threads and 2 h 22 min
-  on 12 (about 14,000 violations after the first pass), from 68%
-  utilization after the tree and the dense straps over the cores and queues.
+- The tile's detailed routing took 2 h 45 min on 8 threads, 2 h 22 min on
+  12 and 2 h 4 min on 14 (about 14,000 violations after the first pass),
+  from 69% utilization after the tree and the dense straps over the cores
+  and queues.
 - Both ECO stages decide their swaps in a session that extracts the routed
   database and apply them in another, since the extraction rewrites the
   wires that it reads; a repair that needs new wires on a routed database
