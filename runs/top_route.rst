@@ -480,7 +480,8 @@ Two findings stop this top short of sign-off:
   the list's lines were read back as Tcl lists, which drop the escape
   (FLW-0908). The list is now written one Tcl list a line (commit of this
   record); the rewritten list of this run applied all ten swaps to the
-  routed database in a trial session (FLW-0912).
+  routed database in a trial session, and the stage's own rerun on commit
+  3a7638b did the same (FLW-0912, ``10 swaps applied``).
 * Hold at FF misses at the first scan flops of tiles 0 and 4, on the path
   from ``scan_in[0]`` and ``scan_in[4]`` through one input buffer to the
   tile's ``scan_in[0]``, whose hold time in the tile's fast view is
