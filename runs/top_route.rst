@@ -505,3 +505,48 @@ is that of section 12, on the tile of ``runs/tile_route.rst`` section 7.
   delay on the two input paths, and the reason why the flow's repair read
   them met.
 * The top's build, trim and whole sign-off run on the signed-off tile.
+
+15. Hold at FF on the routed top, mended by threshold voltage
+==============================================================
+
+A timing run of sign-off's own (``signoff run --only timing``, its own
+output folder) on the top of section 13 (trim and final of 3a7638b) read
+setup +45.9 ps at SS and hold -5.7 ps at FF, with 10 of 2,680 endpoints
+under zero (-30.0 ps in all)::
+
+   fail hold/func/FF: -0.005738 ns, u_bridge/access_write_data[9]$_DFF_P_/QN to u_ram_0/u_macro/wd_in[41]; 10 of 2680 endpoints miss
+
+The misses are paths from the bridge's write and address registers, whose
+clock arrives earliest (310 to 323 ps at FF), through one SRAM mux into
+the write data and address of SRAM 0 (clock 416 ps), and scan paths from
+the same registers into codeword and reset registers (413 to 423 ps), most
+of them already behind three to five hold buffers.
+
+The scan inputs of tiles 0 and 4, listed in section 13, do not miss.
+Sign-off extracts first and reads the constraints after, so the port
+budget's reference register is chosen on the extracted clock arrivals
+(``u_cw/cw_data[0]``, 342.8 ps at FF). The reading of section 13 read the
+constraints before the parasitics and so chose ``u_decode/staged_data[21]``
+(332.3 ps once extracted): ``scan_in[0]`` to ``u_tile_0/scan_in[0]`` reads
++5.4 ps in sign-off's order and -5.2 ps in the other, on the same
+extraction. The trim's session (``flow/common/eco_session.tcl``) also reads
+the constraints before its extraction, and therefore sees these two port
+paths worse than sign-off does.
+
+The global-routing database of the same build, timed at FF alone in
+sign-off's order on the stage's own estimate (``5_1_grt_BC.spef``),
+already misses on the same endpoints: -5.4 ps at ``u_ram_0`` ``addr_in[6]``
+and six endpoints under zero, where the flow's hold repair in that stage
+had ended at 19.7 ps. The loss therefore lies inside the global-routing
+stage, between its repair and the legalisation and incremental routing
+that follow it (``grt_balance.tcl``), not in detailed routing; it has not
+been traced further.
+
+The trim stage now mends hold last (``flow/seq_top/vt_hold.tcl``, called
+from ``clock_trim.tcl``): while some path has less than 5 ps of hold, the
+cell with the largest stage delay on it that has a slower twin (SLVT to
+LVT, LVT to RVT), or else its launching flop, takes that twin, where the
+cell's output keeps 40 ps of setup at SS; the parasitics are read again
+after each swap, and a swap that takes setup under the floor is undone.
+A path with no such cell gives way to the next. No cell moves and no wire
+changes.

@@ -50,7 +50,7 @@ TOP_FLOORPLAN_INPUTS := $(addprefix $(TOP_FLOW)/,layout.mk plan.tcl outline.tcl 
 TOP_PLACE_INPUTS     := $(TOP_FLOW)/layout.mk $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/long_wires.tcl $(TOP_ROOT)/flow/common/supplies.tcl
 TOP_CTS_INPUTS       := $(addprefix $(TOP_FLOW)/,clock.mk pre_cts.tcl post_cts.tcl tile_trunk.tcl leaf_split.tcl clock_balance.tcl clock_lib.tcl)
 TOP_ROUTE_INPUTS     := $(addprefix $(TOP_FLOW)/,route.mk grt_balance.tcl clock_balance.tcl clock_lib.tcl)
-TOP_TRIM_INPUTS      := $(addprefix $(TOP_FLOW)/,clock_trim.tcl clock_lib.tcl) $(TOP_ROOT)/flow/common/parasitics.tcl \
+TOP_TRIM_INPUTS      := $(addprefix $(TOP_FLOW)/,clock_trim.tcl clock_lib.tcl vt_hold.tcl) $(TOP_ROOT)/flow/common/parasitics.tcl \
                         $(TOP_ROOT)/flow/common/vt_setup.tcl $(TOP_ROOT)/flow/common/eco_session.tcl \
                         $(TOP_ROOT)/flow/seq_tile/eco_apply.tcl
 
@@ -149,9 +149,10 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/route $(TOP_RESULTS)/4_cts.odb
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell
 
-# Clock arrivals evened out on the routed top by threshold voltage, with the
-# stage's own extraction: no cell moves and no wire changes.
-TOP_TRIM_SETTINGS := TRIM_TARGET_PS=75 TRIM_HOST_TARGET_PS=20 TRIM_SLEW_TARGET_PS=300 TRIM_SETUP_TARGET_PS=15 TRIM_SETUP_FLOOR_PS=20 TRIM_HOLD_FLOOR_PS=5
+# Clock arrivals evened out on the routed top by threshold voltage, then
+# slew, setup and hold mended by the same means, with the stage's own
+# extraction: no cell moves and no wire changes.
+TOP_TRIM_SETTINGS := TRIM_TARGET_PS=75 TRIM_HOST_TARGET_PS=20 TRIM_SLEW_TARGET_PS=300 TRIM_SETUP_TARGET_PS=15 TRIM_SETUP_FLOOR_PS=20 TRIM_HOLD_FLOOR_PS=5 TRIM_HOLD_TARGET_PS=5
 
 $(TOP_STAMPS)/trim: $(TOP_STAMPS)/route FORCE
 	$(call top_stamp,$@,$(TOP_TRIM_INPUTS),$(TOP_STAMPS)/route,$(TOP_TRIM_SETTINGS))
@@ -166,7 +167,7 @@ $(TOP_RESULTS)/5_4_trim.odb: $(TOP_STAMPS)/trim $(TOP_RESULTS)/5_3_fillcell.odb
 	FLOW_COMMON=$(TOP_ROOT)/flow/common PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	    $(TOP_SESSION) $(TOP_FLOW)/clock_trim.tcl > $(TOP_LOGS)/5_4_trim.log 2>&1
-	grep "FLW-011[0234]" $(TOP_LOGS)/5_4_trim.log
+	grep "FLW-011[02345]\|FLW-0941" $(TOP_LOGS)/5_4_trim.log
 	ECO_DB=$(TOP_RESULTS)/5_3_fillcell.odb ECO_OUT=$@.partial ECO_REPORT=$(TOP_REPORTS)/5_4_trim_swaps.txt \
 	    $(TOP_SESSION) $(TOP_ROOT)/flow/seq_tile/eco_apply.tcl > $(TOP_LOGS)/5_4_trim_apply.log 2>&1
 	grep "FLW-0912" $(TOP_LOGS)/5_4_trim_apply.log
