@@ -33,6 +33,7 @@ top, trimmed clock     6dee32f  sign-off    +4.4   0        +6.3   0         pas
 top, setup trim        cb111bb  sign-off    +20.2  0        +6.3   0         pass  998.2      top_route.rst
 tile, fanout limit     f30b6b4  sign-off    +12.3  0        +14.8  0         pass  4826.5     tile_route.rst
 top routed, new tile   9b0b8b4  trim        +43.0  0        -9.4   0         0     n/a        top_route.rst
+top, hold trim         c9bdc53  sign-off    +45.9  0        +2.8   0         pass  968.5      top_route.rst
 =====================  =======  ==========  =====  =======  =====  ========  ====  =========  ==============================
 
 The tiles' hold figures at placement are taken with ideal clocks before the
@@ -42,5 +43,8 @@ router's. The final top's timing is the sign-off run's, at SS and FF on the
 routed tile's views, and its area is that of its own logic. The DRC of
 the top of commit 6dee32f ran on its own after the rest of its sign-off.
 The timing of the top routed on the tile of f30b6b4 is the trim session's,
-on its own extraction: setup with both corners loaded, hold at FF alone.
+on its own extraction: setup with both corners loaded, hold at FF alone,
+read with the constraints before the parasitics; in sign-off's order that
+port path met, and the register paths missed by up to 5.7 ps, which the
+trim's hold pass of the next row mends (``top_route.rst`` section 15).
 The top's area is that of its own logic, without tiles and SRAMs.

@@ -535,12 +535,14 @@ paths worse than sign-off does.
 
 The global-routing database of the same build, timed at FF alone in
 sign-off's order on the stage's own estimate (``5_1_grt_BC.spef``),
-already misses on the same endpoints: -5.4 ps at ``u_ram_0`` ``addr_in[6]``
-and six endpoints under zero, where the flow's hold repair in that stage
-had ended at 19.7 ps. The loss therefore lies inside the global-routing
-stage, between its repair and the legalisation and incremental routing
-that follow it (``grt_balance.tcl``), not in detailed routing; it has not
-been traced further.
+already misses: -5.4 ps at ``u_ram_0`` ``addr_in[6]`` and six endpoints
+under zero, where the flow's hold repair in that stage had ended at
+19.7 ps. Part of the loss therefore lies inside the global-routing stage,
+between the repair's reading with both corners loaded and the end of the
+stage, after the legalisation and incremental routing that follow the
+repair (``grt_balance.tcl``). Detailed routing then moved single paths
+both ways: ``addr_in[6]`` from -5.4 to -3.9 ps, ``wd_in[41]`` from +16.5
+to -5.7 ps. Neither step has been traced further.
 
 The trim stage now mends hold last (``flow/seq_top/vt_hold.tcl``, called
 from ``clock_trim.tcl``): while some path has less than 5 ps of hold, the
@@ -550,3 +552,67 @@ cell's output keeps 40 ps of setup at SS; the parasitics are read again
 after each swap, and a swap that takes setup under the floor is undone.
 A path with no such cell gives way to the next. No cell moves and no wire
 changes.
+
+``make final-top top-views`` (commit c9bdc53, 10 threads, the tile
+unchanged) reran the trim and the stages after it. The trim, with its own
+extraction and both corners loaded::
+
+   [WARNING FLW-0941] hold: no cell left to swap on the path to u_tile_0/scan_in[0] (-0.5 ps)
+   [WARNING FLW-0941] hold: no cell left to swap on the path to u_tile_4/scan_in[0] (2.3 ps)
+   [WARNING FLW-0941] hold: no cell left to swap on the path to u_cw/cw_data[130]$_SDFF_PN0_/SI (2.8 ps)
+   [INFO FLW-0115] hold: 17 cells swapped on paths under 5 ps
+   [INFO FLW-0912] eco_apply: 27 swaps applied
+
+The 17 hold swaps are nine AO21 gates and one AND2 of the SRAM muxes 0
+and 1 and seven registers of the bridge, six of its write data and one of
+its address (``SDFHx1``), each from LVT to RVT; with the ten clock and
+slew swaps of the trim, 27 swaps were applied. The
+two port paths that the session reads under the target are those of the
+reading order above; sign-off reads them met.
+
+The whole sign-off run of this top (commit c9bdc53, ``-j 10``, 41 min,
+DRC included)::
+
+   SIGNOFF PASS seq_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   setup_slack_ns=0.045918 hold_slack_ns=0.002839 power_mw=73.957 cell_area_um2=968.46
+
+* slack: setup +45.9 ps at SS (register paths +52.6 ps), hold +2.8 ps at
+  FF, +10.0 ps at TT and +14.0 ps at SS; shift mode met.
+* electrical: no pin over at any corner; worst slew 292.7 ps at SS, on
+  ``cw_data[167]``.
+* clocks: port registers within 34.4 ps of the mean at SS (limit
+  58.8 ps); clock slew at most 40.6 ps.
+* IR drop 1.23% on VSS and 1.17% on VDD (limit 1.9%); power 74.0 mW at
+  the workload, 71.3 mW of it in the SRAMs' typical-only view.
+* drc passed (2,317 s, 176 of 880 windows); routing, LVS, grid, macros,
+  crossings, equivalence, gatesim, bench, coverage, faults and levels pass.
+* mutants passed; the one survivor is that of ``runs/coverage.rst``
+  section 3.
+
+With the tile's run of ``runs/tile_route.rst`` section 9, both levels are
+signed off.
+
+The project's own checks on both sign-off runs (tile f30b6b4, top
+c9bdc53), ``make -k own-checks own-ir-maps``::
+
+   PASS own-scan     seq_tile 4 chains of 1,290 flops; seq_top 8 chains, 41,853 of 41,853 scan flops
+   PASS own-xreset   seq_tile 64 cycles, seq_top 171 core and 18 host cycles, no control output unknown
+   PASS own-slvt     seq_tile 20.2% (6,776 of 33,616), seq_top 2 of 8,596
+   PASS own-util     seq_tile 60.0% at the floorplan, 68.8% routed; seq_top 5.1%
+   PASS own-skew     clk chip-wide 84.6 ps, within a tile 31.9 ps, host_clk 38.4 ps
+   PASS own-flat     func setup +12.3 ps at SS, hold +2.8 ps at FF; shift met
+   PASS own-ir-sum   tile 0.20% + top 1.23% = 1.43% at the workload's power, 1.79% at 1.25 times it
+   PASS own-feedback 13 cycles, at most 14
+
+The drop maps of both runs are ``runs/ir_*.png``.
+
+16. Open items
+==============
+
+* Both ECO sessions read the constraints before their extraction, so
+  their port budgets count from another reference register than
+  sign-off's (section 15); reading them after the extraction changes the
+  tile's ECO stage too, and has not been done.
+* The hold lost inside the global-routing stage after its repair, and in
+  detailed routing (section 15), is mended only by the trim, with 2.8 ps
+  left at FF; neither cause is traced.

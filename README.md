@@ -11,19 +11,17 @@ timeline reaches their stamp.
 
 ![Routed top, 396 x 212 um: eight tiles in two rows, SRAM pairs and the top's logic in the spine](runs/seq_top_routed.png)
 
-The design is **not signed off**: the tile is, the top is not yet. The
-tile (commit f30b6b4), built from synthesis with a fanout limit in the
-flow's repair, passed its whole sign-off run (SIGNOFF PASS, 27 checks;
-setup +12.3 ps at SS, hold +14.8 ps at FF, no pin over the slew limit).
-The top's last whole run (commit cb111bb) passed 29 checks, DRC, setup
-(+20.2 ps), hold and electrical among them, on the tile before it, and was
-open only on that tile's verdict (`levels`). Rebuilt on the signed-off
-tile, the top routed to no violation, but its trim reads hold misses of
-up to 9.4 ps at FF at the scan inputs of tiles 0 and 4, and it has had no
-sign-off run yet. Every own check passed on the sign-off runs of the tile
-at 1377a67 and the top at 6dee32f; on the signed-off tile, scan and the
-four-state reset have run and passed. Every open item is listed with its
-figure in `signoff/pending`, and RTL freeze is declared below.
+Both levels are **signed off**: the tile (commit f30b6b4) and the top
+(commit c9bdc53) each passed a whole sign-off run (SIGNOFF PASS, 27 and
+30 checks). The tile reads setup +12.3 ps at SS and hold +14.8 ps at FF;
+the top, on that tile, setup +45.9 ps at SS and hold +2.8 ps at FF, with
+DRC, LVS, IR drop (1.23%) and electrical passed; the top's figures rest on
+the SRAM's typical-only view and are estimates. The top's trim stage
+mends its last hold misses by threshold voltage on the routed database
+(`runs/top_route.rst` section 15). The project's own checks ran on both
+sign-off runs; their figures are in the table below. Nothing is pending in
+`signoff/pending`, open weaknesses are listed under known gaps, and RTL
+freeze is declared below.
 
 ## Targets and results
 
@@ -33,26 +31,27 @@ measured figure, with the run and commit that gave it.
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
 | Core clock at SS, tile | 1.176 ns, setup slack >= 0 | +12.3 ps | tile sign-off (f30b6b4) |
-| Core clock at SS, top | 1.176 ns, setup slack >= 0 | +20.2 ps on the tile of 1377a67 (estimate) | top sign-off (cb111bb) |
-| Hold at FF | >= 0 | tile +14.8 ps; top +6.3 ps on the tile of 1377a67, -9.4 ps on the tile of f30b6b4 (estimates) | tile sign-off (f30b6b4), top sign-off (cb111bb), top trim session (9b0b8b4) |
+| Core clock at SS, top | 1.176 ns, setup slack >= 0 | +45.9 ps (estimate) | top sign-off (c9bdc53) |
+| Hold at FF | >= 0 | tile +14.8 ps; top +2.8 ps (estimate) | tile sign-off (f30b6b4), top sign-off (c9bdc53) |
 | Throughput | <= 2.0 cycles per event | 2.0 | bench `workload` (6d1138d) |
-| Feedback latency | <= 14 cycles | 13 | bench `feedback`, own-feedback on the top sign-off (6dee32f) |
+| Feedback latency | <= 14 cycles | 13 | bench `feedback`, own-feedback on the top sign-off (c9bdc53) |
 | Skew, tile | <= 80 ps | 29.1 ps at SS, 30.2 ps at FF | tile final report (f30b6b4) |
-| Skew, chip-wide | <= 100 ps | 82.5 ps at SS flat with extracted parasitics, 34.7 ps within a tile (estimate) | own-skew on both sign-off runs (6dee32f) |
-| Flat timing across the hierarchy | setup and hold >= 0 | func setup +4.0 ps at SS, hold +6.3 ps at FF; shift met (estimate) | own-flat on both sign-off runs (6dee32f) |
-| Static IR drop | 3% at 1.25 x power-virus power | 1.79% (tile 0.19% + top 1.24% = 1.43% at the workload's power; estimate) | own-ir-sum on both sign-off runs (6dee32f) |
-| Static IR drop, shares | tile 0.5%, top 1.9% | tile 0.20%, top 1.24% (estimate) | tile sign-off (f30b6b4), top sign-off (6dee32f) |
-| SLVT share | <= 28% of cells | tile 20.2%; top 1 cell (0.0%) | tile final report (f30b6b4); own-slvt on the final databases (6dee32f) |
+| Skew, chip-wide | <= 100 ps | 84.6 ps flat with extracted parasitics, 31.9 ps within a tile; host_clk 38.4 ps (estimate) | own-skew on both sign-off runs (f30b6b4, c9bdc53) |
+| Flat timing across the hierarchy | setup and hold >= 0 | func setup +12.3 ps at SS, hold +2.8 ps at FF; shift met (estimate) | own-flat on both sign-off runs (f30b6b4, c9bdc53) |
+| Static IR drop | 3% at 1.25 x power-virus power | 1.79% (tile 0.20% + top 1.23% = 1.43% at the workload's power; estimate) | own-ir-sum on both sign-off runs (f30b6b4, c9bdc53) |
+| Static IR drop, shares | tile 0.5%, top 1.9% | tile 0.20%, top 1.23% (estimate) | tile sign-off (f30b6b4), top sign-off (c9bdc53) |
+| SLVT share | <= 28% of cells | tile 20.2% (6,776 of 33,616); top 2 cells (0.0%) | own-slvt on the final databases (f30b6b4, c9bdc53) |
 | Tile outline | about 1.25:1 at 60% | 95.7 x 77.2 um (1.24:1), 60.0% at the floorplan, 69.2% routed | own-util (6d1138d), tile final report (f30b6b4) |
 | Channels between tiles | <= 12 um | 4.536 um | top floorplan (6a031b5) |
 | Tile cells | 29,000 planned | 29,217 at synthesis, queue depth 20 | tile synthesis (6d1138d) |
-| Scan chains | every chain shifts | tile 4 x 1,290 flops; top 8 chains of 41,853 flops in all | own-scan on the final databases (tile f30b6b4, top 6dee32f) |
+| Scan chains | every chain shifts | tile 4 x 1,290 flops; top 8 chains of 41,853 flops in all | own-scan on the final databases (tile f30b6b4, top c9bdc53) |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | CI (6a031b5) |
 | Mutants caught | 26 of 30 and 14 of 20 per level | tile 30 and 20, top 29 and 20 | CI (6a031b5) |
 
 Figures of the top rest on the SRAM's typical-only view, so they are
-estimates. The top's power at the workload is 74.0 mW (cb111bb) and the
-tile's own 3.50 mW (f30b6b4).
+estimates. The top's power at the workload is 74.0 mW (c9bdc53), 71.3 mW
+of it in the SRAMs' typical-only view, and the tile's own 3.50 mW
+(f30b6b4).
 
 The tile's flow splits every net of more than 32 loads in its design
 repair (`flow/common/fanout.tcl`), which took the two long register-file
@@ -61,9 +60,9 @@ then repaired by threshold voltage (`flow/seq_tile/eco.tcl`): eight cells
 became their SLVT twin, which keeps every wire, and setup went from -5.8
 to +12.3 ps. The top's clock leaves are split past the tree builder's
 dummy loads, and a stage on the routed top (`clock_trim.tcl`) evens out
-the clock arrivals and repairs slew and setup by threshold voltage, with
-no new wires. See `runs/tile_route.rst` section 9 and `runs/top_route.rst`
-sections 12 and 13.
+the clock arrivals and repairs slew, setup and hold by threshold voltage,
+with no new wires. See `runs/tile_route.rst` section 9 and
+`runs/top_route.rst` sections 12, 13 and 15.
 
 ## RTL freeze
 
@@ -89,6 +88,20 @@ The following are not tested or not measured yet, and stand open:
   database and apply them in another, since the extraction rewrites the
   wires that it reads; a repair that needs new wires on a routed database
   does not route yet.
+- Both ECO sessions (`flow/common/eco_session.tcl`) read the constraints
+  before their extraction, so the port budgets count from a reference
+  register chosen on unextracted clock arrivals, where sign-off extracts
+  first: on the top of 3a7638b the hold of `scan_in[0]` into tile 0 read
+  -5.2 ps with the constraints first and +5.4 ps in sign-off's order, on
+  one extraction. Register-to-register paths read alike in both.
+- The top's hold repair after global routing ended at 19.7 ps, yet the
+  database that the stage wrote, timed at FF alone, misses by up to
+  5.4 ps, and detailed routing moved single paths by up to 22 ps more.
+  Neither loss has been traced. The trim's hold pass mends them on the
+  routed top (`runs/top_route.rst` section 15).
+- The tile's ECO writes its swap list with `join`, so an instance name with
+  an escaped separator would not read back; the top's trim writes one Tcl
+  list a line. The tile's present swaps have no such name.
 - The tile's timing view gives its input pins scalar setup and hold values
   and no slew limit, so the top's own timing cannot see slew at a tile pin;
   the top constrains slew on the whole design and flat timing checks the
