@@ -577,7 +577,18 @@ DRC included)::
    setup_slack_ns=0.045918 hold_slack_ns=0.002839 power_mw=73.957 cell_area_um2=968.46
 
 * slack: setup +45.9 ps at SS (register paths +52.6 ps), hold +2.8 ps at
-  FF, +10.0 ps at TT and +14.0 ps at SS; shift mode met.
+  FF, +10.0 ps at TT and +14.0 ps at SS; shift mode met. The worst hold
+  path at FF, a scan path whose launching register the trim slowed
+  (sign-off's ``timing/func/FF/hold.rpt``, times in ns, clock tree
+  abridged)::
+
+     0.3107 ^ u_bridge/access_write_data[24]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+     0.3426 v u_bridge/access_write_data[24]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+     0.3561 v hold5390/Y (BUFx2_ASAP7_75t_R)
+     ...      three more hold buffers
+     0.4105 v hold4317/Y (BUFx2_ASAP7_75t_R)
+     0.4107 v u_cw/cw_data[130]$_SDFF_PN0_/SI (SDFHx1_ASAP7_75t_L)
+              data arrival 0.4107, required 0.4079: slack +0.0028
 * electrical: no pin over at any corner; worst slew 292.7 ps at SS, on
   ``cw_data[167]``.
 * clocks: port registers within 34.4 ps of the mean at SS (limit
