@@ -29,3 +29,8 @@ top_layer = "M6"
 [[goal]]
 figure = "bench_cycles_per_event"
 max    = 2.0
+
+# Outline at RTL freeze: 95.688 x 77.220 um, 60% utilization at the floorplan
+[[goal]]
+figure = "die_area_um2"
+max    = 7400

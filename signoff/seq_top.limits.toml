@@ -71,3 +71,8 @@ max    = 2.0
 [[goal]]
 figure = "bench_feedback_cycles"
 max    = 14
+
+# Outline at RTL freeze: two rows of four tiles, 12 um channels at most, SRAM spine
+[[goal]]
+figure = "die_area_um2"
+max    = 84000
