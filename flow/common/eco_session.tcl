@@ -28,15 +28,18 @@ foreach corner {WC BC} {
     }
 }
 
-# Functional mode: scan_en held low, as sign-off times it
-set ::env(SCAN_EN_FREE) 0
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
 source $::env(FLOW_COMMON)/parasitics.tcl
-set_propagated_clock [all_clocks]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(ECO_SPEF)
 read_spef -corner WC $::env(ECO_SPEF)
 read_spef -corner BC $::env(ECO_SPEF)
+
+# Functional mode: scan_en held low, as sign-off times it. The constraints
+# come after the parasitics, as in sign-off, because the port budgets count
+# from a reference register chosen on the clock arrivals at reading.
+set ::env(SCAN_EN_FREE) 0
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]

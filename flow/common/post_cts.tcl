@@ -22,7 +22,13 @@ set ::env(CAP_MARGIN) 20
 source $::env(FLOW_COMMON)/fanout.tcl
 repair_design_helper
 
+# Scan hops are repaired to a hold margin of their own (SCAN_HOLD_MARGIN):
+# their checks at the scan inputs are left out of the first repair.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+set_disable_timing -from CLK -to SI $scan_flops
 repair_timing_helper
+unset_disable_timing -from CLK -to SI $scan_flops
+repair_timing -hold -hold_margin $::env(SCAN_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 global_connect

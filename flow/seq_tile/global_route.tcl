@@ -21,3 +21,8 @@ set ::env(SETUP_SLACK_MARGIN) 15
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 20
 source $::env(FLOW_COMMON)/fanout.tcl
+
+# Scan hops keep their own hold margin, as after the tree: the stock repair
+# skips the checks at the scan inputs, and global_route_post.tcl repairs
+# them to SCAN_HOLD_MARGIN.
+set_disable_timing -from CLK -to SI [get_cells -hierarchical -filter "ref_name =~ SDFH*"]

@@ -3,4 +3,4 @@
 # ==========================================================================
 
 export PRE_GLOBAL_ROUTE_TCL  = $(TILE_FLOW)/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/grt_report.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/global_route_post.tcl

@@ -66,7 +66,8 @@ TILE_PLACE_INPUTS     = flow/seq_tile/layout.mk flow/seq_tile/global_place.tcl f
                         flow/common/supplies.tcl flow/common/fanout.tcl
 TILE_CTS_INPUTS       = flow/seq_tile/clock.mk flow/common/post_cts.tcl flow/common/scan_reorder.tcl \
                         flow/common/fanout.tcl
-TILE_ROUTE_INPUTS     = flow/seq_tile/route.mk flow/seq_tile/global_route.tcl flow/common/fanout.tcl
+TILE_ROUTE_INPUTS     = flow/seq_tile/route.mk flow/seq_tile/global_route.tcl flow/seq_tile/global_route_post.tcl \
+                        flow/seq_tile/clock.mk flow/common/grt_report.tcl flow/common/fanout.tcl
 
 $(TILE_KEYS)/synth.key: FORCE
 	$(call content_key,$(TILE_SYNTH_INPUTS),$(TILE_PARAMS) $(TILE_DONT_USE))
@@ -90,7 +91,7 @@ $(TILE_KEYS)/fill.key: FORCE
 	$(call content_key,,$(TILE_FILL))
 
 $(TILE_KEYS)/eco.key: FORCE
-	$(call content_key,flow/seq_tile/eco.tcl flow/seq_tile/eco_apply.tcl flow/common/eco_session.tcl flow/common/vt_setup.tcl flow/common/parasitics.tcl constraints/seq_tile.func.sdc,$(TILE_ECO_SETTINGS))
+	$(call content_key,flow/seq_tile/eco.tcl flow/seq_tile/eco_apply.tcl flow/common/eco_session.tcl flow/common/vt_setup.tcl flow/common/vt_hold.tcl flow/common/parasitics.tcl constraints/seq_tile.func.sdc,$(TILE_ECO_SETTINGS))
 
 # --------------------------------------------------------------------------
 # Stages
@@ -126,7 +127,7 @@ $(TILE_RESULTS)/5_3_fillcell.odb: $(TILE_RESULTS)/5_2_route.odb $(TILE_KEYS)/fil
 # SLVT twin keep every wire. eco.tcl decides the swaps with its own
 # extraction; eco_apply.tcl applies them in a session of its own, since the
 # extraction rewrites the wires of the database that it reads.
-TILE_ECO_SETTINGS = ECO_SETUP_MARGIN=12 ECO_HOLD_MARGIN=15 ECO_SLEW_TARGET=300
+TILE_ECO_SETTINGS = ECO_SETUP_MARGIN=12 ECO_HOLD_MARGIN=15 ECO_SLEW_TARGET=300 ECO_HOLD_TARGET=8
 
 $(TILE_RESULTS)/5_4_eco.odb: $(TILE_RESULTS)/5_3_fillcell.odb $(TILE_KEYS)/eco.key
 	env $(TILE_ECO_SETTINGS) ECO_DB=$< ECO_SPEF=$(TILE_RESULTS)/5_4_eco.spef \

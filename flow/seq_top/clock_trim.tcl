@@ -269,31 +269,10 @@ lappend lines [summary "after the setup swaps"]
 # included, become their slower twin, SLVT to LVT and then LVT to RVT, off
 # the clock network and while their output keeps 20 ps of setup above the
 # floor; a swap that takes the chip below its setup floor is undone.
-source [file join [file dirname [info script]] vt_hold.tcl]
+source $::env(FLOW_COMMON)/vt_hold.tcl
 set setup_before_hold [expr {1e12 * [sta::worst_slack_cmd max]}]
 proc slower_twin {inst} {
-  set name [[$inst getMaster] getName]
-  if {[regexp {^(DHL|DLL|ICG)} $name]} { return "" }
-  # A flop's clock pin is on the clock network, and a slower flop delays
-  # only what it launches; any other cell there is part of the tree
-  set flop [regexp {^(S?DFF|SDF)} $name]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && !($flop && [$iterm getIoType] eq "INPUT")} { return "" }
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set slack [get_property [sta::find_pin [$iterm getName]] slack_max]
-      if {$slack ne "" && $slack < $::setup_floor + 20.0} { return "" }
-    }
-  }
-  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
-    if {[string match *$from $name]} {
-      set twin [string range $name 0 end-[string length $from]]$to
-      return [expr {[[ord::get_db] findMaster $twin] ne "NULL" ? $twin : ""}]
-    }
-  }
-  return ""
+  return [vt_slower_twin $inst $::setup_floor]
 }
 proc reread_parasitics {} {
   foreach corner {WC BC} {

@@ -50,7 +50,7 @@ TOP_FLOORPLAN_INPUTS := $(addprefix $(TOP_FLOW)/,layout.mk plan.tcl outline.tcl 
 TOP_PLACE_INPUTS     := $(TOP_FLOW)/layout.mk $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/long_wires.tcl $(TOP_ROOT)/flow/common/supplies.tcl
 TOP_CTS_INPUTS       := $(addprefix $(TOP_FLOW)/,clock.mk pre_cts.tcl post_cts.tcl tile_trunk.tcl leaf_split.tcl clock_balance.tcl clock_lib.tcl)
 TOP_ROUTE_INPUTS     := $(addprefix $(TOP_FLOW)/,route.mk grt_balance.tcl clock_balance.tcl clock_lib.tcl)
-TOP_TRIM_INPUTS      := $(addprefix $(TOP_FLOW)/,clock_trim.tcl clock_lib.tcl vt_hold.tcl) $(TOP_ROOT)/flow/common/parasitics.tcl \
+TOP_TRIM_INPUTS      := $(addprefix $(TOP_FLOW)/,clock_trim.tcl clock_lib.tcl) $(TOP_ROOT)/flow/common/vt_hold.tcl $(TOP_ROOT)/flow/common/parasitics.tcl \
                         $(TOP_ROOT)/flow/common/vt_setup.tcl $(TOP_ROOT)/flow/common/eco_session.tcl \
                         $(TOP_ROOT)/flow/seq_tile/eco_apply.tcl
 

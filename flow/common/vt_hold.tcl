@@ -72,3 +72,30 @@ proc vt_hold_swaps {margin twin_cmd swap_cmd undo_cmd {steps 200}} {
     }
     return $count
 }
+
+# The slower twin of a cell whose output keeps floor + 20 ps of setup, or "".
+# Clock gates, latches and cells on the clock network are left alone; a
+# flop's clock pin is on that network, but a slower flop delays only what
+# it launches.
+proc vt_slower_twin {inst floor} {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(DHL|DLL|ICG)} $name]} { return "" }
+    set flop [regexp {^(S?DFF|SDF)} $name]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && !($flop && [$iterm getIoType] eq "INPUT")} { return "" }
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set slack [get_property [sta::find_pin [$iterm getName]] slack_max]
+            if {$slack ne "" && $slack < $floor + 20.0} { return "" }
+        }
+    }
+    foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+        if {[string match *$from $name]} {
+            set twin [string range $name 0 end-[string length $from]]$to
+            return [expr {[[ord::get_db] findMaster $twin] ne "NULL" ? $twin : ""}]
+        }
+    }
+    return ""
+}
