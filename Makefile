@@ -22,5 +22,6 @@ include flow/seq_tile/rules.mk
 include flow/seq_top/rules.mk
 include flow/own_checks.mk
 include flow/signoff.mk
+include flow/handoff.mk
 
 include flow/ci.mk

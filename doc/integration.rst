@@ -6,29 +6,198 @@
 Sialkota-SEQ sequencer: integration notes
 =========================================
 
-1. Hardened tile
+1. Design
+=========
+
+The sequencer is delivered as the top ``seq_top``, a block of 396.36 x
+211.68 um that holds eight copies of the hardened tile ``seq_tile``, eight
+``fakeram_256x64`` SRAMs and the top's own logic in the spine between the
+two rows of tiles. The chip places ``seq_top``, feeds its supply from bumps,
+and drops a process and thermal monitor into the keep-out of every tile.
+Ports and registers are given in the interface datasheet (Sialkota-SEQ
+sequencer: interface datasheet), and the floorplan in the specification
+(Sialkota-SEQ sequencer: specification, section 7).
+
+Figures below name the run that gave them. The tile was signed off at
+commit ``f30b6b4`` and the top, on that tile, at commit ``c9bdc53``, each
+with ``SIGNOFF PASS``. Figures of the top rest on the SRAM's typical-only
+view and are estimates (section 9).
+
+2. Tile abstract
 ================
 
-The tile ``seq_tile`` is hardened once, as a rectangle of 95.688 x 77.220 um,
-and placed eight times in the top. Tiles 0 to 3 form the north row in R0
-and tiles 4 to 7 the south row in MX, so that the south edge of each tile
-faces the SRAM spine between the rows. The mirrored copies are placed on the
-same row and track grid as the others, with columns on a 0.432 um grid, on
-which sites and the M3 and M5 tracks coincide. Channels between tiles are
-4.536 um wide and carry no signals.
+2.1 Outline and placement
+-------------------------
 
-Every signal pin of the tile is on its south edge. The tile's floorplan and
-the derivation of its size are given in the specification (Sialkota-SEQ
-sequencer: specification, section 7).
+The tile is a rectangle of 95.688 x 77.220 um. Tiles 0 to 3 form the north
+row in R0 and tiles 4 to 7 the south row in MX, so that the south edge of
+each tile faces the spine. Their origins are given in the following table,
+in the top's coordinates, as the top's layout places them.
 
-A keep-out of 10 x 10 um at the tile's northeast corner holds no cells,
-wires or straps on any tile layer. It is kept for the process and thermal
-monitor that is placed in each tile. In the south row the corner lies on
-the tile's east side at the edge away from the spine, as in the north row.
-The level that places the monitor also supplies and connects it.
+=========  ===========  ===========  =============
+Tile       x (um)       y (um)       Orientation
+=========  ===========  ===========  =============
+0, 4       0            134.46, 0    R0, MX
+1, 5       100.224      134.46, 0    R0, MX
+2, 6       200.448      134.46, 0    R0, MX
+3, 7       300.672      134.46, 0    R0, MX
+=========  ===========  ===========  =============
 
-2. Layers and supply
-====================
+Columns stand on a 0.432 um grid, on which sites and the M3 and M5 tracks
+coincide. Channels between tiles are 4.536 um wide and carry no signals.
+
+2.2 Signal pins
+---------------
+
+All 228 signal pins lie on the south edge, 114 on M3 and 114 on M5, on a
+0.018 um (M3) or 0.024 um (M5) wide shape at the edge. The groups are
+listed in the following table from west to east, in the tile's own
+coordinates.
+
+===============  =====  ============  ===================
+Group            Pins   Layers        x (um)
+===============  =====  ============  ===================
+``scan_en``      1      M5            24.816
+``scan_in``      4      M3, M5        25.020 to 25.776
+``scan_out``     4      M3, M5        25.992 to 26.736
+``meas_result``  16     M3, M5        27.684 to 31.296
+``meas_valid``   16     M3, M5        31.500 to 35.136
+``sync_pulse``   1      M3            36.072
+``rst_n``        1      M5            37.056
+``clk``          1      M3            37.980
+``imem_addr``    8      M3, M5        38.952 to 40.656
+``imem_gnt``     1      M3            40.860
+``imem_rdata``   64     M3, M5        41.136 to 56.232
+``imem_req``     1      M5            56.496
+``reg_ack``      1      M3            57.420
+``reg_addr``     8      M3, M5        57.696 to 59.364
+``reg_rdata``    32     M3, M5        59.616 to 67.032
+``reg_req``      1      M5            67.296
+``reg_wdata``    32     M3, M5        67.500 to 74.976
+``reg_we``       1      M3            75.204
+``tile_idle``    1      M5            76.176
+``cw_data``      32     M3, M5        77.112 to 84.576
+``cw_valid``     2      M3, M5        84.780 to 85.056
+===============  =====  ============  ===================
+
+2.3 Supply pins and obstruction
+-------------------------------
+
+``VDD`` and ``VSS`` are the tile's horizontal M6 straps, 27 of each, from
+x = 1.08 um to 94.608 um. One pair lies at y = 1.4 to 2.1 um and the other
+26 pairs on a 2.7 um pitch from y = 6.1 um. The three pairs in the top
+10 um end at x = 85.616 um, short of the keep-out. The LEF obstructs M1 to
+M6 from x = 0.373 um to the east edge over the whole height.
+
+2.4 Keep-out
+------------
+
+The keep-out of 10 x 10 um spans (85.688, 67.22) to (95.688, 77.22) um in
+the tile's coordinates. It holds no cells, wires or straps on any tile
+layer. The tile's layout has no shape there except a marker on layer 31/0
+that covers it exactly and the die area on 235/0. In the top the keep-outs
+lie at x = 85.688 to 95.688 um from each tile's origin, at y = 201.68 to
+211.68 um in the north row and y = 0 to 10 um in the south row, so each
+sits at the die's edge. The level that places the monitor also supplies
+and connects it. The tile's LEF obstruction covers the keep-out as well
+(section 9.2).
+
+3. Clocks, modes and scan
+=========================
+
+The clocks and modes at the boundary are given in the following table.
+
+=============  ==========  ==========  ===================================
+Clock          ``func``    ``shift``   Ports
+=============  ==========  ==========  ===================================
+``clk``        1.176 ns    10 ns       tile and top
+``host_clk``   8.0 ns      10 ns       top only, asynchronous to ``clk``
+=============  ==========  ==========  ===================================
+
+``clk`` and ``host_clk`` enter the top on M4 at its west edge, at
+y = 110.124 um and y = 110.028 um. Each tile's ``clk`` pin is on M3 at
+x = 37.980 um of its south edge. The top's tree reaches each tile's
+``clk`` pin early by the tile's insertion delay, which the tile's Liberty
+view gives as its clock tree path. The insertion delays and arrivals are
+given in the following table, in ps, for the rising edge.
+
+======  ===============  ===============  ==================  ============  ============
+Corner  Tile Liberty,    Tile registers,  Tile ``clk`` pins   Top           Top
+        min to max       mean             in the top, early   registers,    ``host_clk``
+                                          to late             mean          registers
+======  ===============  ===============  ==================  ============  ============
+SS      192.9 to 233.9   244.8            360.7 to 434.8      604.8         220.1
+TT      146.4 to 185.0   183.0            275.4 to 330.2      453.0         162.3
+FF      120.5 to 157.8   148.8            227.5 to 270.8      366.8         131.8
+======  ===============  ===============  ==================  ============  ============
+
+The Liberty columns come from the tile's views (commit ``f30b6b4``), which
+were written without a driver on the clock port. The tile's registers are
+the mean of its sign-off run (``f30b6b4``), which drives its ``clk`` port
+from ``BUFx4_ASAP7_75t_R``. The arrivals at the tile pins are those of the
+hand-off read-back with the 5% derates (run record "Run record: hand-off
+folder and read-back", section 3), and the top's registers are the mean of
+the top's sign-off run (``c9bdc53``).
+
+Skew at the registers is given in the following table, with its limit.
+
+=================================  =====================  =============  ======================================
+Scope                              Measured               Limit          Run
+=================================  =====================  =============  ======================================
+within a tile, tile sign-off       30.2 ps                80 ps          tile sign-off (``f30b6b4``)
+within a tile, flat                29.3 ps SS, 31.9 FF    80 ps          own-skew on both sign-off runs
+``clk`` chip-wide, flat            80.9 ps SS, 84.6 FF    100 ps         own-skew on both sign-off runs
+``host_clk`` chip-wide, flat       33.1 ps SS, 38.4 FF    100 ps         own-skew on both sign-off runs
+top port registers, ``clk``        34.4 ps at SS          58.8 ps        top sign-off (``c9bdc53``)
+=================================  =====================  =============  ======================================
+
+In ``shift`` mode ``scan_en`` is 1. The tile has 4 scan chains on
+``scan_in[3:0]`` and ``scan_out[3:0]``, and the top has 8. Each top chain
+passes through the 4 chains of one tile with a lockup latch at each tile
+boundary. In OpenSTA a clock gate whose test enable is held at 1 passes no
+clock, so a timing run of the shift constraints frees ``scan_en`` to time
+the gated registers.
+
+4. Port budgets
+===============
+
+Budgets count from the mean clock arrival at the port registers. Each tile
+port comes straight from or goes straight to a flop. The tile's inputs and
+outputs have 60% of the period outside the tile, and the top's budgets are
+those of the requirements. The remainder inside each level is given in the
+following table, after the 30 ps of setup uncertainty.
+
+==================================  ============  ==========  ===========
+Ports                               Timed on      Outside     Inside
+==================================  ============  ==========  ===========
+tile inputs and outputs             ``clk``       706 ps      440 ps
+top ``meas_`` inputs                ``clk``       640 ps      506 ps
+top ``sync_pulse``                  ``clk``       590 ps      556 ps
+top ``cw_`` outputs                 ``clk``       470 ps      676 ps
+top ``host_`` inputs, outputs       ``host_clk``  3.6 ns      4.37 ns
+top ``scan_`` ports, ``func``       ``clk``       470 ps      676 ps
+top ``scan_`` ports, ``shift``      ``clk``       4.0 ns      5.97 ns
+==================================  ============  ==========  ===========
+
+The scan ports are budgeted in ``shift`` mode, where both clocks come from
+one 100 MHz source and the tester has 40% of the period outside the top.
+In ``func`` they keep 40% of the core period, so that the paths to the
+tiles' scan pins stay timed. Top ports are driven by ``BUFx4_ASAP7_75t_R``
+and loaded with 10 fF. The top's constraints also set a slew limit of
+320 ps on the whole design. ``rst_n`` and ``host_rst_n`` are bounded to one
+period of their own clock into the first stage of their synchronizer, with
+no hold check, and paths between ``host_clk`` and ``clk`` carry a maximum
+delay of one core period.
+
+The constraints take the reference arrival from the sign-off command's
+``sdc.tcl`` (``at_mean_arrival``), so they are read where that command is
+installed, with the clock tree marked as built.
+
+5. Layers, supply and power
+===========================
+
+5.1 Layers
+----------
 
 The metal layers at each level are used as in the following table.
 
@@ -43,74 +212,105 @@ M7         not used                          signals, straps onto tile pins
 M8, M9     not used                          supply mesh only
 =========  ================================  ==================================
 
-The tile's ``VDD`` and ``VSS`` pins are its M6 straps, and the top reaches
-them from its M7 straps. No top signal may use M8 or M9. Supply enters the
-top from ``VDD`` and ``VSS`` bumps on a 50 um pitch in a checkerboard over
-the whole die, and each bump feeds the M9 straps under its pad's footprint.
+No top signal may use M8 or M9. The top's 409 signal pins are on M4, 273
+at the west end of the spine and 136 at the east end.
 
-3. Clocks, modes and scan
-=========================
+5.2 Straps and bumps
+--------------------
 
-The clocks and modes at the boundary are given in the following table.
+The top's grid above the tiles is given in the following table.
 
-=============  ==========  ==========  ===================================
-Clock          ``func``    ``shift``   Ports
-=============  ==========  ==========  ===================================
-``clk``        1.176 ns    10 ns       tile and top
-``host_clk``   8.0 ns      10 ns       top only, asynchronous to ``clk``
-=============  ==========  ==========  ===================================
+=====  ==============  ==========  ===========================================
+Layer  Width           Pitch       Placement
+=====  ==============  ==========  ===========================================
+M7     0.544 um        10.8 um     over tiles and spine, onto the tiles' M6
+M8     1.6 um          10 um       over the tile rows
+M8     2.0 um          8 um        over the spine
+M9     1.6 um          8 um        whole die, the top's supply pins
+=====  ==============  ==========  ===========================================
 
-In ``shift`` mode ``scan_en`` is 1. The tile has 4 scan chains on
-``scan_in[3:0]`` and ``scan_out[3:0]``, and the top has 8. Each top chain
-passes through the 4 chains of one tile with a lockup latch at each tile
-boundary. The top's clock tree reaches each tile's ``clk`` pin early by the
-tile's insertion delay, which the tile's Liberty view gives.
+Supply enters from ``VDD`` and ``VSS`` bumps on a 50 um pitch as a
+checkerboard, 7 columns by 4 rows centred on the die, 14 bumps of each
+net. The first column is at x = 48.18 um and the first row at
+y = 30.84 um, and the bump at that corner is ``VDD``. Each bump pad of
+16 um feeds the M9 straps of its net under its footprint, at points every
+4 um along each strap, 112 points a net in all.
 
-4. Port budgets
-===============
+5.3 Power and static drop
+-------------------------
 
-Budgets count from the mean clock arrival at the port registers. Each tile
-port comes straight from or goes straight to a flop. The tile's inputs and
-outputs have 60% of the period outside the tile, and the top's budgets are
-those of the requirements. The remainder inside each level is given in the
-following table, after the 30 ps of setup uncertainty.
+The present figures come from the testbench's ``workload`` run at TT over
+its whole 47,410 ns, as the sign-off runs of each level took them. The
+power-virus window has not been measured yet, and its column stays empty
+until it is.
 
-==============================  ============  ==========  ===========
-Ports                           Timed on      Outside     Inside
-==============================  ============  ==========  ===========
-tile inputs and outputs         ``clk``       706 ps      440 ps
-top ``meas_`` inputs            ``clk``       640 ps      506 ps
-top ``sync_pulse``              ``clk``       590 ps      556 ps
-top ``cw_`` outputs             ``clk``       470 ps      676 ps
-top ``host_`` inputs, outputs   ``host_clk``  3.6 ns      4.37 ns
-top ``scan_`` ports             shift mode    4.0 ns      5.97 ns
-==============================  ============  ==========  ===========
+=================================  ============================  ================
+Quantity                           Workload run                  Power virus
+=================================  ============================  ================
+tile power                         3.50 mW (``f30b6b4``)         not measured yet
+top power, all of it               73.96 mW (``c9bdc53``)        not measured yet
+of which 8 tiles                   27.97 mW, 3.497 mW each       not measured yet
+of which 8 SRAMs                   43.35 mW                      not measured yet
+of which the top's own cells       2.64 mW                       not measured yet
+tile drop, worst rail              0.20% (1.415 mV, ``VSS``)     not measured yet
+top drop, worst rail               1.23% (8.60 mV, ``VSS``)      not measured yet
+sum, at 1.25 times the power       1.79%                         not measured yet
+=================================  ============================  ================
 
-The scan ports are budgeted in ``shift`` mode, where both clocks come from
-one 100 MHz source and the tester has 40% of the period outside the top.
-Top ports are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF.
+The SRAMs' share is 19.35 mW from their typical-only Liberty view and
+3 mW each that the sign-off configuration adds, so it is an estimate. The
+tile's Liberty view has no power, and each tile counts with the power of
+the tile's own run. The drop of the tile is 0.200% on ``VDD`` and 0.202% on
+``VSS`` against its share of 0.5%, and that of the top 1.17% on ``VDD``
+and 1.23% on ``VSS`` against 1.9%, at 0.7 V. The limit is 3% at 1.25
+times the power-virus power. The drop maps of both levels are part of the
+hand-off (section 8).
 
-5. Reset sequencing
-===================
+6. Resets
+=========
+
+6.1 Sequencing
+--------------
 
 ``rst_n`` and ``host_rst_n`` are active low and asynchronous at the top's
 pins, and each is synchronized in its domain. Each reset acts through its
-clock, so that clock must run while the reset is asserted. ``rst_n`` is held
-low for at least 8 cycles of ``clk`` and ``host_rst_n`` for at least 3
-cycles of ``host_clk``. The two resets
-may be applied and released in either order, and either may be applied
-alone. What each clears is given in the interface datasheet (Sialkota-SEQ
-sequencer: interface datasheet, section 9).
+clock, so that clock must run while the reset is asserted. Each reset must
+be held low for at least 8 cycles of its own clock. The two resets may be
+applied and released in either order, and either may be applied alone.
+What each clears is given in the interface datasheet, section 9.
 
 The core domain leaves reset within 8 cycles of ``rst_n`` rising, and the
-host domain within 3 cycles of ``host_rst_n`` rising. A host access that is
-waiting when a core reset starts is carried out after it ends. During a host
-reset ``host_req`` is ignored, so the host starts its first access after the
-host domain has left reset. After a core reset the cores are halted, the
-queues are empty and the timeline waits for a sync pulse. The SRAM contents
-and the core register files are kept.
+host domain within 3 cycles of ``host_rst_n`` rising. After a core reset
+the cores are halted, the queues are empty and the timeline waits for a
+sync pulse. The SRAM contents and the core register files are kept.
 
-6. Host loading sequence
+6.2 One domain alone, at the ports
+----------------------------------
+
+Each reset takes effect at the second edge of its own clock after its pin
+falls. What the top's ports do while one domain alone is in reset is given
+in the following table.
+
+==========================  ====================================  ================================
+Port                        ``rst_n`` low alone                   ``host_rst_n`` low alone
+==========================  ====================================  ================================
+``cw_data``                 0                                     codewords go on leaving
+``cw_valid``                0                                     events go on leaving
+``meas_``, ``sync_pulse``   not taken, flags and timeline         taken as usual
+                            cleared
+``host_ack``                does not rise, and a high             0
+                            acknowledge stays until ``host_req``
+                            falls
+``host_rdata``              holds its value                       0
+``host_req``                held, carried out after the reset     ignored
+==========================  ====================================  ================================
+
+A host access that is waiting when the core reset starts is carried out
+once after it ends. A request that is still held when ``host_rst_n`` rises
+again is a new access and is carried out once more (interface datasheet,
+section 9).
+
+7. Host loading sequence
 ========================
 
 The host loads and starts the sequencer in the steps below. Addresses and
@@ -132,29 +332,90 @@ sync pulse. A host access to an SRAM while its tile runs takes the SRAM
 for one cycle, and a fetch in that cycle is retried in its channel's next
 slot, so loading during a run can add to the feedback latency.
 
-7. Hand-off views
+8. Hand-off views
 =================
 
-``make`` builds the hand-off views of both levels from the checkout and
-the installed tools, and writes each level's views into its folder under
-the build folder, ``build/seq_tile`` for the tile and ``build/seq_top`` for
-the top. The views are listed in the following table. None of them is kept
-in the repository.
+``make`` builds both levels to GDS and their views, and ends with
+``make handoff``, which gathers the views, the sign-off parasitics, the
+drop maps and the timing and skew reports into ``build/handoff``. Each
+level's views are first written into its folder under the build folder
+(``build/seq_tile/views`` and ``build/seq_top/views``), and sign-off writes
+its reports into ``build/signoff/seq_tile`` and ``build/signoff/seq_top``.
+None of these files is kept in the repository. The folder holds the files
+in the following table.
 
-===========  =================================================================
-View         Contents
-===========  =================================================================
-GDS          the routed layout of each level, the top with the tiles in it
-LEF          the abstract of each level, with pins, supply pins and
-             obstructions
-Liberty      timing of each level, one file per corner, each written with
-             only its own corner loaded and with no driving cell on the clock
-netlist      the final gate-level netlist of each level
-SPEF         the parasitics extracted from the routed layout
-SDC          the constraints of each level, one file per mode
-===========  =================================================================
+===============================  =============================================================
+File                             Contents
+===============================  =============================================================
+``seq_tile/seq_tile.lef``        tile abstract: pins, supply pins and obstructions
+``seq_tile/seq_tile_SS.lib``     tile timing at SS, TT and FF (also ``_TT``, ``_FF``), each
+                                 written with only its own corner loaded
+``seq_tile/seq_tile.v``          tile netlist, as routed
+``seq_tile/seq_tile_SS.spef``    tile parasitics of the sign-off run, one file a corner
+``seq_tile/seq_tile.gds``        tile layout
+``seq_tile/seq_tile.func.sdc``   tile constraints, one file a mode (also ``.shift.sdc``)
+``seq_top/seq_top.v``            top netlist
+``seq_top/seq_top_SS.spef``      top parasitics of the sign-off run, one file a corner
+``seq_top/seq_top.gds``          top layout, the tiles included
+``seq_top/seq_top.func.sdc``     top constraints, one file a mode (also ``.shift.sdc``)
+``ir/``                          drop maps of each rail at both levels, their key
+                                 (``ir_maps.txt``) and the record of hot-spot fixes
+``timing/``                      worst setup paths at SS and hold paths at FF of each level
+                                 and mode from sign-off, and flat timing of the chip
+``skew/``                        skew within each tile and chip-wide, at SS and FF
+``MANIFEST``                     each file with its size, hash, source, date and commit
+===============================  =============================================================
 
-Sign-off writes its reports for each level, including the timing and skew
-figures and the static drop of each supply net, into that level's sign-off
-folder under the build folder (``build/signoff/seq_tile`` and
-``build/signoff/seq_top``).
+The hand-off stops, and copies nothing, when an input is missing or
+empty, or when a view is not the one that its level's sign-off run read.
+The kit has one set of extraction rules, so the three SPEF files of a
+level are identical. ``make handoff-readback`` reads the folder back in a
+fresh OpenROAD session for each corner and mode, with the top's netlist
+linked on the tile's LEF and Liberty, and reads both layouts in KLayout.
+Its results are kept in the run record "Run record: hand-off folder and
+read-back".
+
+9. Estimates and limits of the views
+====================================
+
+9.1 Estimates
+-------------
+
+The figures below rest on the SRAM's typical-only view or on the tile's
+abstract, and are therefore estimates.
+
+* Timing of the top at every corner: the SRAM's delays and checks come
+  from its typical view with a derate of 10% either way.
+* Power of the top, and with it the top's static drop: the SRAMs' power
+  is their typical view plus the 3 mW each that sign-off adds.
+* Timing of the top across the tile boundary, which uses the tile's
+  Liberty view. Flat timing with both netlists and parasitics reads func
+  setup +12.3 ps at SS and hold +2.8 ps at FF, with shift met (own-flat on
+  both sign-off runs).
+
+9.2 Limits of the tile abstract
+-------------------------------
+
+The tile's views are written from its routed layout with
+``write_timing_model`` and ``write_abstract_lef``, and have the limits
+below. The top covers each as given.
+
+* Each input pin has one scalar setup and one scalar hold value per edge,
+  with no dependence on slew (for example ``imem_gnt`` holds 67.1 ps rise
+  and 76.2 ps fall at FF). A slow edge at a tile pin is therefore not seen
+  by the top's own timing. Flat timing of the whole chip times these paths
+  with the tile's netlist and parasitics.
+* The input pins carry no slew limit. The top's constraints set the
+  sign-off limit of 320 ps on the whole design, so that repair buffers long
+  wires to tile pins, and sign-off's electrical check at the top reads
+  292.7 ps at worst (``c9bdc53``).
+* The clock insertion delay is a scalar minimum and maximum, and the model
+  holds no power. The top's tree is balanced on those values, and flat skew
+  is measured to the tile's registers.
+* The LEF obstructs M1 to M6 over the whole outline, the keep-out
+  included, although the layout holds nothing there (section 2.4). A
+  monitor placed by LEF needs that obstruction cut back over the keep-out.
+* The top's layout merges the cells that it shares with the tile's layout
+  by name, so those cells hold their shapes twice. The geometry is the
+  tile's (run record "Run record: hand-off folder and read-back",
+  section 4).

@@ -30,6 +30,6 @@ ci-early-top: ci-early-tile synth-top
 # The project's own checks: each seen to fail on its bad input, and the
 # four-state reset simulation of the RTL
 ci-own: check-floorplan-tile
-	$(MAKE) --no-print-directory own-check-selftest own-xreset
+	$(MAKE) --no-print-directory own-check-selftest own-xreset own-halt-idle own-late-saturation handoff-selftest
 
 ci: ci-function-tile ci-function-top ci-flow ci-early-tile ci-early-top check-floorplan-tile ci-own

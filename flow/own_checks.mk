@@ -11,6 +11,7 @@ OWN_STA_JOBS     ?= 2
 OWN_KIT_LIBS     := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 OWN_LIBERTY_SS   := $(sort $(foreach vt,LVT RVT SLVT,$(wildcard $(OWN_KIT_LIBS)/asap7sc7p5t_*_$(vt)_SS_nldm_2[12]????.lib*)))
 OWN_SEQ_LIBERTY  := $(foreach library,$(OWN_LIBERTY_SS),$(if $(findstring _SEQ_,$(library)),$(library)))
+OWN_KIT_CELLS    := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
 OWN_OPENROAD     := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 OWN_SCRIPTS      := $(PROJECT_ROOT)/scripts/own
 OWN_CASES        := $(PROJECT_ROOT)/tests/cases/own
@@ -54,17 +55,19 @@ OWN_TILE_REPORT  ?= $(OWN_SIGNOFF)/seq_tile/report.json
 OWN_TOP_REPORT   ?= $(OWN_SIGNOFF)/seq_top/report.json
 OWN_FEEDBACK_LOG ?=
 
-.PHONY: own-checks own-scan own-scan-tile own-scan-top own-xreset own-xreset-tile own-xreset-top \
+.PHONY: own-checks own-scan own-scan-tile own-scan-top own-scan4 own-scan4-tile own-scan4-top \
+        own-xreset own-xreset-tile own-xreset-top own-halt-idle own-late-saturation \
         own-slvt own-util own-skew own-flat own-ir-sum own-feedback
 
-own-checks: own-scan own-xreset own-slvt own-util own-skew own-flat own-ir-sum own-feedback
+own-checks: own-scan own-scan4 own-xreset own-halt-idle own-late-saturation own-slvt own-util own-skew own-flat \
+            own-ir-sum own-feedback
 
 # --------------------------------------------------------------------------
 # Scan shift simulation
 # --------------------------------------------------------------------------
 
 define own_netlist
-	@test -f $(1) || { echo "FAIL own-scan: missing database $(1)"; exit 1; }
+	@test -f $(1) || { echo "FAIL $(or $(3),own-scan): missing database $(1)"; exit 1; }
 	@mkdir -p $(dir $(2))
 	OWN_DB=$(1) OWN_NETLIST=$(2) $(OWN_OPENROAD) $(OWN_SCRIPTS)/write_netlist.tcl > $(2).log 2>&1
 endef
@@ -86,6 +89,30 @@ own-scan-top:
 	    --label "$(notdir $(OWN_TOP_DB)) with $(notdir $(OWN_TILE_DB))" --jobs $(NUM_CORES) --work $(OWN_WORK)/scan_top
 
 # --------------------------------------------------------------------------
+# Four-state scan shift simulation
+# --------------------------------------------------------------------------
+
+# Every flop starts unknown. Each of the top's chains runs in a simulation
+# of its own, several at once, with the tiles that it does not pass as stubs.
+own-scan4: own-scan4-tile own-scan4-top
+
+own-scan4-tile:
+	@test -n "$(OWN_KIT_CELLS)" || { echo "FAIL own-scan4: no Verilog cell models in the kit"; exit 1; }
+	$(call own_netlist,$(OWN_TILE_DB),$(OWN_WORK)/scan4_tile/seq_tile.v,own-scan4)
+	python3 $(OWN_SCRIPTS)/scan_shift.py --states 4 --top seq_tile --chains $(OWN_SCAN_CHAINS_TILE) \
+	    --netlist $(OWN_WORK)/scan4_tile/seq_tile.v --liberty $(OWN_LIBERTY_SS) --cells $(OWN_KIT_CELLS) \
+	    --label $(notdir $(OWN_TILE_DB)) --jobs $(NUM_CORES) --work $(OWN_WORK)/scan4_tile
+
+own-scan4-top:
+	@test -n "$(OWN_KIT_CELLS)" || { echo "FAIL own-scan4: no Verilog cell models in the kit"; exit 1; }
+	$(call own_netlist,$(OWN_TOP_DB),$(OWN_WORK)/scan4_top/seq_top.v,own-scan4)
+	$(call own_netlist,$(OWN_TILE_DB),$(OWN_WORK)/scan4_top/seq_tile.v,own-scan4)
+	python3 $(OWN_SCRIPTS)/scan_shift.py --states 4 --top seq_top --chains $(OWN_SCAN_CHAINS_TOP) --block seq_tile \
+	    --netlist $(OWN_WORK)/scan4_top/seq_top.v $(OWN_WORK)/scan4_top/seq_tile.v \
+	    --model $(PROJECT_ROOT)/tb/models/fakeram_256x64.sv --liberty $(OWN_LIBERTY_SS) --cells $(OWN_KIT_CELLS) \
+	    --label "$(notdir $(OWN_TOP_DB)) with $(notdir $(OWN_TILE_DB))" --jobs $(NUM_CORES) --work $(OWN_WORK)/scan4_top
+
+# --------------------------------------------------------------------------
 # Four-state reset simulation
 # --------------------------------------------------------------------------
 
@@ -99,6 +126,21 @@ own-xreset-top:
 	python3 $(OWN_SCRIPTS)/xreset.py --root $(PROJECT_ROOT) --design designs/seq_top.json \
 	    --bench $(OWN_SCRIPTS)/xreset_top_tb.sv --model tb/models/fakeram_256x64.sv \
 	    --liberty $(OWN_SEQ_LIBERTY) --work $(OWN_WORK)/xreset_top
+
+# --------------------------------------------------------------------------
+# Tile benches of the RTL
+# --------------------------------------------------------------------------
+
+OWN_TILE_BENCH = python3 $(OWN_SCRIPTS)/tile_bench.py --design designs/seq_tile.json --source tb/rv32e_asm_pkg.sv \
+                 --liberty $(OWN_SEQ_LIBERTY) --jobs $(NUM_CORES)
+
+own-halt-idle:
+	$(OWN_TILE_BENCH) --check own-halt-idle --root $(PROJECT_ROOT) --bench $(OWN_SCRIPTS)/halt_idle_tb.sv \
+	    --work $(OWN_WORK)/halt_idle
+
+own-late-saturation:
+	$(OWN_TILE_BENCH) --check own-late-saturation --root $(PROJECT_ROOT) --bench $(OWN_SCRIPTS)/late_saturation_tb.sv \
+	    --work $(OWN_WORK)/late_saturation
 
 # --------------------------------------------------------------------------
 # SLVT share and utilization
@@ -165,17 +207,25 @@ own-ir-maps:
 OWN_SELFTEST := $(OWN_WORK)/selftest
 OWN_EXPECT   := $(OWN_SCRIPTS)/expect_fail.sh
 
-.PHONY: own-check-selftest own-selftest-scan own-selftest-xreset own-selftest-slvt own-selftest-util \
-        own-selftest-skew own-selftest-flat own-selftest-ir-sum own-selftest-feedback
+.PHONY: own-check-selftest own-selftest-scan own-selftest-scan4 own-selftest-xreset own-selftest-halt-idle \
+        own-selftest-late-saturation own-selftest-slvt own-selftest-util own-selftest-skew own-selftest-flat \
+        own-selftest-ir-sum own-selftest-feedback
 
-own-check-selftest: own-selftest-scan own-selftest-xreset own-selftest-slvt own-selftest-util \
-                    own-selftest-skew own-selftest-flat own-selftest-ir-sum own-selftest-feedback \
-                    own-selftest-ir-map
+own-check-selftest: own-selftest-scan own-selftest-scan4 own-selftest-xreset own-selftest-halt-idle \
+                    own-selftest-late-saturation own-selftest-slvt own-selftest-util own-selftest-skew \
+                    own-selftest-flat own-selftest-ir-sum own-selftest-feedback own-selftest-ir-map
 
 own-selftest-scan:
 	$(OWN_EXPECT) own-scan "chain 1" python3 $(OWN_SCRIPTS)/scan_shift.py --top scan_fixture --chains 2 \
 	    --netlist $(OWN_CASES)/scan_gated_chain.v --liberty $(OWN_LIBERTY_SS) --jobs $(NUM_CORES) \
 	    --work $(OWN_SELFTEST)/scan
+
+# The two-state check passes this netlist when the test bit powers up as 1
+own-selftest-scan4:
+	@test -n "$(OWN_KIT_CELLS)" || { echo "SELFTEST FAIL own-scan4: no Verilog cell models in the kit"; exit 1; }
+	$(OWN_EXPECT) own-scan4 "unknown" python3 $(OWN_SCRIPTS)/scan_shift.py --states 4 --top scan_unknown_fixture \
+	    --chains 2 --netlist $(OWN_CASES)/scan_unknown_enable.v --liberty $(OWN_LIBERTY_SS) --cells $(OWN_KIT_CELLS) \
+	    --jobs $(NUM_CORES) --work $(OWN_SELFTEST)/scan4
 
 # Each patch is applied to a copy of the sources
 own-selftest-xreset:
@@ -191,6 +241,27 @@ own-selftest-xreset:
 	$(OWN_EXPECT) own-xreset-top "cw_valid" python3 $(OWN_SCRIPTS)/xreset.py --root $(OWN_SELFTEST)/xreset/top \
 	    --design designs/seq_top.json --bench $(OWN_SCRIPTS)/xreset_top_tb.sv --model tb/models/fakeram_256x64.sv \
 	    --liberty $(OWN_SEQ_LIBERTY) --work $(OWN_SELFTEST)/xreset/top_run
+
+own-selftest-halt-idle:
+	rm -rf $(OWN_SELFTEST)/halt_idle
+	mkdir -p $(OWN_SELFTEST)/halt_idle/late $(OWN_SELFTEST)/halt_idle/queue
+	cp -r $(PROJECT_ROOT)/rtl $(PROJECT_ROOT)/designs $(PROJECT_ROOT)/tb $(OWN_SELFTEST)/halt_idle/late/
+	cp -r $(PROJECT_ROOT)/rtl $(PROJECT_ROOT)/designs $(PROJECT_ROOT)/tb $(OWN_SELFTEST)/halt_idle/queue/
+	patch -s -p1 -d $(OWN_SELFTEST)/halt_idle/late < $(OWN_CASES)/halt_idle_late.patch
+	patch -s -p1 -d $(OWN_SELFTEST)/halt_idle/queue < $(OWN_CASES)/halt_idle_queue.patch
+	$(OWN_EXPECT) own-halt-idle "high 5 cycles after reg_ack" $(OWN_TILE_BENCH) --check own-halt-idle \
+	    --root $(OWN_SELFTEST)/halt_idle/late --bench $(OWN_SCRIPTS)/halt_idle_tb.sv --work $(OWN_SELFTEST)/halt_idle/late_run
+	$(OWN_EXPECT) own-halt-idle "full queue" $(OWN_TILE_BENCH) --check own-halt-idle \
+	    --root $(OWN_SELFTEST)/halt_idle/queue --bench $(OWN_SCRIPTS)/halt_idle_tb.sv --work $(OWN_SELFTEST)/halt_idle/queue_run
+
+own-selftest-late-saturation:
+	rm -rf $(OWN_SELFTEST)/late_saturation
+	mkdir -p $(OWN_SELFTEST)/late_saturation/wraps
+	cp -r $(PROJECT_ROOT)/rtl $(PROJECT_ROOT)/designs $(PROJECT_ROOT)/tb $(OWN_SELFTEST)/late_saturation/wraps/
+	patch -s -p1 -d $(OWN_SELFTEST)/late_saturation/wraps < $(OWN_CASES)/late_wraps.patch
+	$(OWN_EXPECT) own-late-saturation "LATE0 reads" $(OWN_TILE_BENCH) --check own-late-saturation \
+	    --root $(OWN_SELFTEST)/late_saturation/wraps --bench $(OWN_SCRIPTS)/late_saturation_tb.sv \
+	    --work $(OWN_SELFTEST)/late_saturation/wraps_run
 
 own-selftest-slvt:
 	@test -f $(OWN_TILE_DB) || { echo "SELFTEST FAIL own-slvt: no tile database $(OWN_TILE_DB) to spoil"; exit 1; }

@@ -22,7 +22,9 @@ top-views: final-top
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS_DIR)/seq_top.spef
 	cp constraints/seq_top.func.sdc constraints/seq_top.shift.sdc $(TOP_VIEWS_DIR)/
 
-all: final-tile tile-views final-top top-views
+# The hand-off folder gathers the views with the sign-off run's parasitics
+# and reports, so make runs the whole sign-off first.
+all: signoff .WAIT handoff
 
 # --------------------------------------------------------------------------
 # Sign-off
@@ -37,11 +39,11 @@ signoff-tile: final-tile tile-views
 	    2>&1 | tee $(BUILD)/signoff_seq_tile.log
 	grep -q "^SIGNOFF PASS" $(BUILD)/signoff_seq_tile.log || echo "seq_tile is not signed off"
 
-signoff-top: signoff-tile final-top
+signoff-top: signoff-tile final-top top-views
 	signoff run signoff/seq_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/seq_top \
 	    2>&1 | tee $(BUILD)/signoff_seq_top.log
 	grep -q "^SIGNOFF PASS" $(BUILD)/signoff_seq_top.log || echo "seq_top is not signed off"
 
 signoff: signoff-top
-	$(MAKE) --no-print-directory -k own-checks
+	$(MAKE) --no-print-directory -k own-checks own-ir-maps
 	@grep -h "^SIGNOFF" $(BUILD)/signoff_seq_tile.log $(BUILD)/signoff_seq_top.log
