@@ -548,14 +548,15 @@ is split between them as in the following table.
 Quantity                       Limit   Basis
 =============================  ======  ======================================
 at 1.25 x power-virus power    3.0%    requirement
-at the workload's power        2.4%    static drop follows current, 3.0/1.25
+at the power-virus power       2.4%    static drop follows current, 3.0/1.25
 tile share                     0.5%    tile's M6 pins to its cells
 top share                      1.9%    bumps to tile pins and spine cells
 =============================  ======  ======================================
 
-The workload run is the power virus, and sign-off measures the drop at its
-power, so 2.4% is the limit there. The split is set once more at RTL freeze
-from the measured drops of both levels, with the total held at 2.4%.
+Sign-off takes the power and the drop over the power-virus window at the
+end of the workload run (section 9.1), so 2.4% is the limit there. The
+split is set once more from the measured drops of both levels, with the
+total held at 2.4%.
 
 9. Test and verification
 ========================
@@ -579,14 +580,14 @@ mid-traffic and makes an access in the first cycle after the reset ends.
      - all channels issue, branch and release events with all codeword
        bits toggling, and prints ``FIGURE cycles_per_event`` for the
        worst channel over a straight-line section with distinct codewords
-       and delays (at most 2.0). It is also the power virus.
+       and delays (at most 2.0). It ends with the power-virus window.
    * - ``feedback``
      - prints ``FIGURE feedback_cycles`` for both slot parities and the three
        target forms of section 5 (at most 14)
    * - ``queue``
      - consecutive stamps leave in consecutive cycles without a late count,
        a push into an empty queue due in the next cycle, full-queue stall,
-       late events and their count
+       late events and their count, and a push in the cycle of a ``REARM``
    * - ``sync``
      - events pushed before the sync pulse leave together after it in all
        tiles, a second pulse in mid-traffic, and a second run after ``REARM``
@@ -617,6 +618,34 @@ mid-traffic and makes an access in the first cycle after the reset ends.
        and its complement, link values, access widths, a push in the cycle
        of a release, illegal instructions, and the late counters cleared
        only at their own address
+
+The power-virus window comes after the workload's own checks. Every channel
+is loaded with a loop of 12 events two cycles apart, with codewords 0x5555
+and 0xAAAA in turn, a load from its result address and a branch back on the
+loaded bit, 28 cycles a pass, and runs 76 passes while the testbench lands
+a result mid-way between two loads. The window holds passes 1 to 74 of every
+channel (2,072 cycles), the run prints its first and last edge as
+``FIGURE virus_start_ns`` and ``FIGURE virus_end_ns``, and the power settings
+of both levels take that window.
+
+Each event of the window is stamped to leave in the cycle in which its
+channel pushes the next one, so every queue holds one event, and a core
+that loses two cycles to a stall on a result, a fetch or a full queue makes
+a later event late, while a core that runs ahead leaves two events queued.
+The testbench therefore requires every event to leave exactly at its stamp
+with the late counters unchanged, reads a level of 1 in both queues of
+every tile through the host during the window, and checks a timeline read
+that each core makes after its last pass, which moves with a single lost
+cycle. The go result lands in the parity that puts each channel's branch
+target in the other channel's slot (section 5), found from one late event
+per channel before the window.
+
+For the push in the cycle of a ``REARM``, channel 0 of tile 1 pushes in
+every cycle and channel 1 reads the timeline in every cycle while the write
+takes effect. The first read that gives 0 marks the edge, and the pushes
+before it leave at once, the last one leaving in the ``REARM``'s own cycle.
+The push made in that cycle must neither leave before the edge nor wait with
+the later pushes for the next pulse.
 
 9.2 Scan
 --------

@@ -9,7 +9,7 @@ CI_CORES ?= 4
 
 # Function: lock, design, bench, coverage, mutants and planted faults at both levels
 ci-function-tile:
-	signoff run signoff/seq_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
+	signoff run signoff/seq_tile.toml --only lock,design,bench,coverage,mutants,faults -j $(CI_CORES) \
 	    --out $(CI_OUT)/seq_tile_function
 
 ci-function-top:

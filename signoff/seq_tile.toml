@@ -27,6 +27,12 @@ output_pct = [0, 60]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 10
 
+# Power over the power-virus window at the end of the workload run
+[power]
+workload = "test=workload"
+from_ns  = "virus_start_ns"
+to_ns    = "virus_end_ns"
+
 # The instruction SRAM sits in the top; the bench reaches it through the top
 [[macro]]
 name  = "fakeram_256x64"
@@ -44,3 +50,8 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement"
+
+# A push kept in the cycle of a REARM must fail the queue run
+[[fault]]
+patch = "tests/cases/rearm_push_kept.patch"
+fails = "bench:run/test=queue"

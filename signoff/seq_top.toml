@@ -22,6 +22,12 @@ sdc  = ["constraints/seq_top.func.sdc"]
 name = "shift"
 sdc  = ["constraints/seq_top.shift.sdc"]
 
+# Power over the power-virus window at the end of the workload run
+[power]
+workload = "test=workload"
+from_ns  = "virus_start_ns"
+to_ns    = "virus_end_ns"
+
 # Macros
 [[macro]]
 name  = "fakeram_256x64"

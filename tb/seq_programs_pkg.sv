@@ -107,6 +107,64 @@ package seq_programs_pkg;
   endfunction
 
   // ------------------------------------------------------------------------
+  // Power virus
+  // ------------------------------------------------------------------------
+
+  localparam int VIRUS_EVENTS      = 12;
+  localparam int VIRUS_PASSES      = 76;
+  localparam int VIRUS_PROBE_DELAY = 2;
+
+  // A taken branch brings its target to MEM six cycles after its own EX
+  // cycle when the target's fetch slot belongs to the other channel, four
+  // more than the next instruction in a straight line. A pass of 24
+  // instructions that starts a fetch pair then takes 28 cycles, an even
+  // number, so every later branch also finds its target in the other slot.
+  localparam int VIRUS_BRANCH_CYCLES = 4;
+  localparam int VIRUS_PASS_CYCLES   = 2 * VIRUS_EVENTS + VIRUS_BRANCH_CYCLES;
+
+  function automatic int virus_go_qubit(int channel);
+    return 15 - channel;
+  endfunction
+
+  // Each pass pushes 12 events two cycles apart with codewords 0x5555 and
+  // 0xAAAA in turn, consumes the channel's result and branches back on it.
+  // Every event is stamped to leave in the cycle in which the next one is
+  // pushed, so the queue holds exactly one event throughout. The first
+  // result makes a late event whose release shows the channel's slot
+  // parity, and the second enters the first pass through a taken branch.
+  function automatic rv32e_program virus_program(int channel);
+    rv32e_program p;
+    p = new();
+    p.put(rv_lui(6, 20'h55555));
+    p.put(rv_lw(1, 0, result_offset(virus_go_qubit(channel))));
+    p.branch(FUNCT3_BNE, 1, 0, "calibrate");
+    p.label("calibrate");
+    p.event_from(6, channel % 2);
+    p.put(rv_lw(1, 0, result_offset(virus_go_qubit(channel))));
+    p.branch(FUNCT3_BNE, 1, 0, "pass");
+
+    p.align(0);
+    p.label("pass");
+    for (int k = 0; k < VIRUS_EVENTS; k++) begin
+      p.event_from(6 + k % 2, k == VIRUS_EVENTS - 1 ? 2 + VIRUS_BRANCH_CYCLES : 2);
+      if (k == 1)
+        p.put(rv_lw(1, 0, result_offset(channel)));
+      else if (k == VIRUS_EVENTS - 1)
+        p.branch(FUNCT3_BNE, 1, 0, "pass");
+      else
+        p.put(rv_xori(6 + (k + 1) % 2, 6 + k % 2, -1));
+    end
+
+    // timeline probe
+    p.put(rv_lw(3, 0, DEVICE_TL_LO));
+    p.put(rv_slli(3, 3, 16));
+    p.event_from(3, VIRUS_PROBE_DELAY);
+    p.put(rv_ecall());
+    p.finish();
+    return p;
+  endfunction
+
+  // ------------------------------------------------------------------------
   // Feedback branch sections
   // ------------------------------------------------------------------------
 
@@ -240,6 +298,49 @@ package seq_programs_pkg;
     p.event_from(7, 0);
     p.put(rv_addi(10, 10, 1));
     p.branch(FUNCT3_BNE, 10, 11, "step");
+    p.put(rv_ecall());
+    p.finish();
+    return p;
+  endfunction
+
+  // Stores and timeline reads across a REARM. Each program enters its run
+  // through a taken branch on the go result, so the run starts a fetch pair
+  // and has no fetch bubble.
+  localparam int REARM_QUBIT  = 6;
+  localparam int REARM_PUSHES = 24;
+  localparam int REARM_READS  = 10;
+
+  // one push per cycle, each stamped a cycle after the one before
+  function automatic rv32e_program rearm_push_program(logic [15:0] codeword);
+    rv32e_program p;
+    p = new();
+    put_codeword(p, 2, codeword);
+    p.put(rv_lw(1, 0, result_offset(REARM_QUBIT)));
+    p.branch(FUNCT3_BNE, 1, 0, "pushes");
+    p.align(0);
+    p.label("pushes");
+    for (int i = 0; i < REARM_PUSHES; i++)
+      p.event_from(2, 1);
+    p.put(rv_ecall());
+    p.finish();
+    return p;
+  endfunction
+
+  // One timeline read per cycle, then an event for each read with the low
+  // half of the count as its codeword.
+  function automatic rv32e_program rearm_timeline_program();
+    rv32e_program p;
+    p = new();
+    p.put(rv_lw(1, 0, result_offset(REARM_QUBIT)));
+    p.branch(FUNCT3_BNE, 1, 0, "reads");
+    p.align(0);
+    p.label("reads");
+    for (int j = 0; j < REARM_READS; j++)
+      p.put(rv_lw(2 + j, 0, DEVICE_TL_LO));
+    for (int j = 0; j < REARM_READS; j++) begin
+      p.put(rv_slli(2 + j, 2 + j, 16));
+      p.event_from(2 + j, 1);
+    end
     p.put(rv_ecall());
     p.finish();
     return p;

@@ -658,6 +658,183 @@ module seq_tb;
     for (int t = 0; t < TILES; t++)
       check_tile(t, "workload tile");
     host_check(TOP_ERROR, "workload error");
+    test_power_virus();
+  endtask
+
+  // ==========================================================================
+  // Power virus window
+  // ==========================================================================
+
+  // An event at the target of a branch on a result sampled at edge E is on
+  // the pins in cycle E + 11 when the target falls in the channel's own fetch
+  // slot and in cycle E + 12 otherwise, if it is due at its push. The go
+  // result is landed so that the first pass starts in the other slot. Its
+  // second store is then in MEM in cycle E + 11, where a sync pulse sampled
+  // at E + 7 makes the first stamp (2) due.
+  localparam int          VIRUS_OWN_SLOT_PINS = 11;
+  localparam int          VIRUS_SYNC_AFTER_GO = 7;
+  localparam int          VIRUS_FIRST_LOAD    = 12;
+  localparam int          VIRUS_READ_CYCLES   = 60;
+  localparam logic [15:0] VIRUS_GO_CHANNEL0   = 16'hAAAA;
+
+  // both cores running, started, one event in each queue
+  localparam logic [31:0] VIRUS_STATUS = 32'h0001_0108;
+
+  // Pass p of channel 0 loads its result in cycle E + 12 + 28p, and channel 1
+  // a cycle later. Each landing sets the flags mid-way between two loads.
+  task automatic virus_land_results(longint go_edge);
+    for (int pass = 1; pass < VIRUS_PASSES; pass++) begin
+      wait_until_cycle(go_edge + VIRUS_FIRST_LOAD + pass * VIRUS_PASS_CYCLES - VIRUS_PASS_CYCLES / 2 - 3);
+      meas_valid  = 16'hFFFF;
+      meas_result = pass < VIRUS_PASSES - 1 ? 16'hFFFF : 16'h0000;
+      @(negedge clk);
+      meas_valid  = 0;
+      meas_result = 16'($urandom());
+    end
+  endtask
+
+  // Queue levels of every tile, read through the host while the window runs.
+  // Each event leaves as the next is pushed, so a level of 0 or 2 shows a
+  // core that fell behind or ran ahead of its stamps.
+  task automatic virus_check_levels(longint first, longint last, output int checked);
+    logic [31:0] status;
+    longint      issued;
+    checked = 0;
+    wait_until_cycle(first);
+    while (cycle + VIRUS_READ_CYCLES < last) begin
+      for (int t = 0; t < TILES; t++) begin
+        issued = cycle;
+        host_read(tile_address(t, TILE_STATUS), status);
+        if (cycle > last)
+          break;
+        checked++;
+        if (status !== VIRUS_STATUS)
+          fail($sformatf("virus: tile %0d STATUS 0x%08h read from cycle %0d, expected 0x%08h", t, status,
+                         issued, VIRUS_STATUS));
+      end
+    end
+  endtask
+
+  task automatic test_power_virus();
+    longint calibration_edge;
+    longint go_edge;
+    longint sync_edge;
+    longint window_first;
+    longint window_last;
+    longint deadline;
+    real    start_ns;
+    real    end_ns;
+    int     first_index[CHANNELS];
+    bit     own_slot[CHANNELS];
+    int     window_events;
+    int     status_reads;
+    int     late_before[TILES][2];
+
+    watchdog_cycles = cycle + 40000;
+    // The programs replace the workload's, which also starts at address 0.
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      load_program(ch / 2, ch % 2, virus_program(ch));
+      channel_model[ch].strict_from = 2;
+      channel_model[ch].results.push_back('{qubit: virus_go_qubit(ch), value: 1});
+    end
+    foreach (first_index[ch])
+      first_index[ch] = released_at[ch].size();
+    for (int t = 0; t < TILES; t++)
+      start_tile(t, 2'b11);
+    wait_cycles(40);
+
+    // Slot calibration: the late event at the branch target shows which
+    // landing parity puts each channel's target in its own slot.
+    land(16'hFFFF, 16'hFFFF, -1, calibration_edge);
+    deadline = cycle + 40;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      int delay;
+      while (released_at[ch].size() <= first_index[ch] && cycle < deadline)
+        @(negedge clk);
+      if (released_at[ch].size() <= first_index[ch]) begin
+        fail($sformatf("virus: channel %0d gave no calibration event", ch));
+        return;
+      end
+      delay        = int'(released_at[ch][first_index[ch]] - calibration_edge);
+      own_slot[ch] = delay == VIRUS_OWN_SLOT_PINS;
+      if (delay != VIRUS_OWN_SLOT_PINS && delay != VIRUS_OWN_SLOT_PINS + 1)
+        fail($sformatf("virus: channel %0d calibration event %0d cycles after its result", ch, delay));
+      if (own_slot[ch] != (own_slot[0] ^ ch[0]))
+        fail($sformatf("virus: channel %0d owns the slots of the wrong parity", ch));
+    end
+    foreach (late_before[t, c])
+      late_before[t][c] = top_model.late[t][c];
+
+    // Channel 0 of every tile gets its go result in the parity that puts its
+    // target in the other slot, and channel 1 a cycle later, which does the
+    // same for it. Channel 1's time register starts at 1.
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      channel_model[ch].results.push_back('{qubit: virus_go_qubit(ch), value: 1});
+      for (int pass = 0; pass < VIRUS_PASSES; pass++)
+        channel_model[ch].results.push_back('{qubit: ch, value: pass < VIRUS_PASSES - 1});
+      channel_model[ch].reads.push_back('{address: ADDRESS_TL_LO,
+                                          value: VIRUS_PASSES * VIRUS_PASS_CYCLES - VIRUS_BRANCH_CYCLES + ch % 2});
+      run_channel(ch);
+    end
+    @(negedge clk);
+    while ((cycle + 1 - calibration_edge) % 2 != (own_slot[0] ? 1 : 0))
+      @(negedge clk);
+    go_edge     = cycle + 1;
+    meas_valid  = VIRUS_GO_CHANNEL0;
+    meas_result = 16'hFFFF;
+    @(negedge clk);
+    meas_valid  = ~VIRUS_GO_CHANNEL0;
+    @(negedge clk);
+    meas_valid  = 0;
+    meas_result = 16'($urandom());
+    wait_until_cycle(go_edge + VIRUS_SYNC_AFTER_GO - 1);
+    sync_pulse = 1;
+    sync_edge  = cycle + 1;
+    sync_edges.push_back(sync_edge);
+    @(negedge clk);
+    sync_pulse = 0;
+
+    // The window holds passes 1 to 74 of every channel, counts 30 to 2101.
+    window_first = sync_edge + 2 + VIRUS_PASS_CYCLES + 2;
+    window_last  = sync_edge + 2 + (VIRUS_PASSES - 1) * VIRUS_PASS_CYCLES + 1;
+    fork
+      virus_land_results(go_edge);
+      virus_check_levels(window_first, window_last, status_reads);
+      begin
+        wait_until_cycle(window_first);
+        start_ns = $realtime - period_ns / 2.0;
+        wait_until_cycle(window_last + 1);
+        end_ns = $realtime - period_ns / 2.0;
+      end
+    join
+    wait_events_done(400, "virus");
+    if (status_reads < TILES)
+      fail($sformatf("virus: only %0d queue level reads fell inside the window", status_reads));
+
+    // Every event is strict, so each one left exactly at its stamp.
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      window_events = 0;
+      foreach (released_at[ch][i])
+        if (released_at[ch][i] - 2 >= window_first && released_at[ch][i] - 2 <= window_last)
+          window_events++;
+      $display("virus: channel %0d released %0d events in %0d cycles, %0.3f cycles per event", ch,
+               window_events, window_last - window_first + 1,
+               real'(window_last - window_first + 1) / real'(window_events > 0 ? window_events : 1));
+      if (window_events != (VIRUS_PASSES - 2) * VIRUS_EVENTS)
+        fail($sformatf("virus: channel %0d released %0d events in the window, planned %0d", ch,
+                       window_events, (VIRUS_PASSES - 2) * VIRUS_EVENTS));
+    end
+    $display("virus: window cycles %0d to %0d, %0d queue level reads", window_first, window_last, status_reads);
+    figures.push_back($sformatf("FIGURE virus_start_ns %0.3f", start_ns));
+    figures.push_back($sformatf("FIGURE virus_end_ns %0.3f", end_ns));
+
+    // late counters as before the window
+    host_check(TOP_IDLE, "virus idle");
+    foreach (late_before[t, c])
+      if (top_model.late[t][c] != late_before[t][c])
+        fail($sformatf("virus: tile %0d channel %0d counted late events", t, c));
+    for (int t = 0; t < TILES; t++)
+      check_tile(t, "virus tile");
   endtask
 
   // ==========================================================================
@@ -858,6 +1035,125 @@ module seq_tb;
     host_write(tile_address(0, TILE_LATE0), 0);
     host_write(tile_address(0, TILE_LATE1), 32'hFFFF_FFFF);
     check_tile(0, "queue late counters cleared");
+    test_rearm_push();
+  endtask
+
+  // ==========================================================================
+  // Push in the cycle of a REARM
+  // ==========================================================================
+
+  // Channel 0 of tile 1 pushes in every cycle and channel 1 reads the
+  // timeline in every cycle while a REARM takes effect, so one push falls in
+  // the REARM's own cycle. The first read that gives 0 is in the cycle after
+  // it. Pushes before the REARM are late and leave at once, one a cycle.
+  // The go result lands a few cycles before the host raises the write.
+  localparam int          REARM_GO_AFTER_HOST_EDGE = 2;
+  localparam logic [15:0] REARM_CODEWORD           = 16'hC3A5;
+
+  task automatic test_rearm_push();
+    longint      host_edge;
+    longint      go_edge;
+    longint      old_sync;
+    longint      new_sync;
+    longint      rearm_edge;
+    longint      cycle_of_read;
+    logic [31:0] value;
+    observed_t   pushes[$];
+    observed_t   reads[$];
+    int          counted;
+    int          early;
+    int          kept;
+
+    free_mode[2] = 1;
+    free_mode[3] = 1;
+    load_program(1, 0, rearm_push_program(REARM_CODEWORD));
+    load_program(1, 1, rearm_timeline_program());
+    start_tile(1, 2'b11);
+    wait_cycles(30);
+    old_sync = sync_edges[$];
+
+    // go, then the REARM write at the next host edge
+    @(negedge host_clk);
+    host_edge = cycle;
+    wait_until_cycle(host_edge + REARM_GO_AFTER_HOST_EDGE);
+    meas_valid  = 16'h0001 << REARM_QUBIT;
+    meas_result = 16'hFFFF;
+    go_edge     = cycle + 1;
+    @(negedge clk);
+    meas_valid  = 0;
+    meas_result = 16'($urandom());
+    model_write(tile_address(1, TILE_REARM), 1);
+    host_raise(1, tile_address(1, TILE_REARM), 1);
+    host_wait_ack(value);
+    host_lower();
+    tile_epoch[1] = cycle;
+    wait_cycles(60);
+    top_model.running[1][0] = 0;
+    top_model.running[1][1] = 0;
+
+    // Events kept through the REARM wait for the next pulse.
+    pulse_sync(new_sync);
+    wait_cycles(REARM_PUSHES + 20);
+    pushes = observed[2];
+    reads  = observed[3];
+
+    // REARM edge from the timeline reads, which run one a cycle
+    if (reads.size() != REARM_READS) begin
+      fail($sformatf("rearm: %0d timeline reads came back, expected %0d", reads.size(), REARM_READS));
+      return;
+    end
+    counted = 0;
+    while (counted < REARM_READS && reads[counted].codeword != 0)
+      counted++;
+    if (counted == 0 || counted == REARM_READS) begin
+      fail($sformatf("rearm: the REARM missed the timeline reads (%0d of %0d before it)", counted, REARM_READS));
+      return;
+    end
+    for (int j = 0; j < REARM_READS; j++)
+      if (j > 0 && j < counted && reads[j].codeword != reads[j - 1].codeword + 16'd1 ||
+          j >= counted && reads[j].codeword != 0)
+        fail($sformatf("rearm: timeline read %0d gave 0x%04h after 0x%04h", j, reads[j].codeword,
+                       reads[j > 0 ? j - 1 : 0].codeword));
+    // A codeword holds the low half of the count, so whole wraps are added back.
+    cycle_of_read = old_sync + 2 + longint'(reads[counted - 1].codeword);
+    cycle_of_read = cycle_of_read + (go_edge - cycle_of_read) / 65536 * 65536;
+    rearm_edge    = cycle_of_read + 1;
+
+    // Pushes before the edge left one a cycle, the last in the REARM's cycle.
+    early = 0;
+    while (early < pushes.size() && pushes[early].cycle - 2 < rearm_edge)
+      early++;
+    kept = pushes.size() - early;
+    $display("rearm: REARM at edge %0d, %0d pushes left before it, %0d kept", rearm_edge, early, kept);
+    if (early == 0 || kept == 0) begin
+      fail($sformatf("rearm: the REARM missed the pushes (%0d before it, %0d after)", early, kept));
+      return;
+    end
+    for (int i = 1; i < early; i++)
+      if (pushes[i].cycle != pushes[i - 1].cycle + 1)
+        fail($sformatf("rearm: pushes %0d and %0d left %0d cycles apart", i - 1, i,
+                       pushes[i].cycle - pushes[i - 1].cycle));
+    if (pushes[early - 1].cycle - 2 != rearm_edge - 1)
+      fail($sformatf("rearm: last release before the REARM in cycle %0d, the REARM's cycle is %0d",
+                     pushes[early - 1].cycle - 2, rearm_edge - 1));
+
+    // The push in the REARM's cycle is discarded, the next ones are kept.
+    if (kept != REARM_PUSHES - early - 1 || pushes[early].counter != early + 2) begin
+      if (kept == REARM_PUSHES - early && pushes[early].counter == early + 1)
+        fail("rearm: the push in the cycle of the REARM was kept");
+      else
+        fail($sformatf("rearm: %0d pushes kept from stamp %0d, expected %0d from stamp %0d", kept,
+                       pushes[early].counter, REARM_PUSHES - early - 1, early + 2));
+    end
+    for (int i = early; i < pushes.size(); i++)
+      if (pushes[i].codeword !== REARM_CODEWORD || pushes[i].counter != pushes[early].counter + i - early)
+        fail($sformatf("rearm: kept push %0d gave 0x%04h at count %0d", i - early, pushes[i].codeword,
+                       pushes[i].counter));
+    foreach (reads[j])
+      if (reads[j].counter != j + 1)
+        fail($sformatf("rearm: timeline read %0d left at count %0d, stamp %0d", j, reads[j].counter, j + 1));
+    top_model.late[1][0] += early;
+    check_tile(1, "rearm: tile 1 after the second pulse");
   endtask
 
   // ==========================================================================
