@@ -4,6 +4,8 @@
 
 SIGNOFF_OUT   ?= $(BUILD)/signoff
 SIGNOFF_CORES ?= 8
+# --record writes the run's figures to runs/signoff.csv for a commit
+SIGNOFF_FLAGS ?=
 
 .PHONY: all top-views signoff signoff-tile signoff-top
 
@@ -35,12 +37,12 @@ all: signoff .WAIT handoff
 # only SIGNOFF PASS signs a level off; make goes on past an open level so
 # that the project's own checks still run on the final data.
 signoff-tile: final-tile tile-views
-	signoff run signoff/seq_tile.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/seq_tile \
+	signoff run signoff/seq_tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/seq_tile \
 	    2>&1 | tee $(BUILD)/signoff_seq_tile.log
 	grep -q "^SIGNOFF PASS" $(BUILD)/signoff_seq_tile.log || echo "seq_tile is not signed off"
 
 signoff-top: signoff-tile final-top top-views
-	signoff run signoff/seq_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/seq_top \
+	signoff run signoff/seq_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/seq_top \
 	    2>&1 | tee $(BUILD)/signoff_seq_top.log
 	grep -q "^SIGNOFF PASS" $(BUILD)/signoff_seq_top.log || echo "seq_top is not signed off"
 

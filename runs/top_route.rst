@@ -627,3 +627,44 @@ The drop maps of both runs are ``runs/ir_*.png``.
 * The hold lost inside the global-routing stage after its repair, and in
   detailed routing (section 15), is mended only by the trim, with 2.8 ps
   left at FF; neither cause is traced.
+
+17. Hold lost after global routing, traced
+==========================================
+
+The global-routing database of c9bdc53 (``5_1_grt.odb`` with the stage's
+``5_1_grt_BC.spef``) was timed at FF in four sessions: both corners
+loaded or FF alone, and the constraints read before or after the
+parasitics. All four read hold -5.4 ps at ``u_ram_0/u_macro/addr_in[6]``,
+so neither the corners loaded nor the reading order explains the loss.
+
+The stage's hook (``grt_balance.tcl``) was then run again on the tree
+database of the same build, with a reading after each step (trial, 4
+threads, its own work folder)::
+
+   [INFO FLW-0990] stock repair done: hold WNS 20.0 ps, setup WNS 6.6 ps
+   [INFO FLW-0990] after balance: hold WNS -14.5 ps, setup WNS -43.5 ps
+   [INFO FLW-0990] after balance, rerouted: hold WNS -9.0 ps, setup WNS -43.8 ps
+   [INFO FLW-0990] after repair: hold WNS 20.0 ps, setup WNS 10.9 ps
+   [INFO FLW-0990] after repair, rerouted: hold WNS 20.0 ps, setup WNS 10.9 ps
+
+The clock balance of the stage changes clock nets, which the timer then
+holds on placement estimates until they are routed; the old hook repaired
+straight after the balance on those estimates and routed the changes
+afterwards. The hook now routes the changed nets and reads the global
+routes again before each repair, and repeats repair and routing once
+more. A first trial stopped with ``EST-0104 inconsistent parasitics
+state`` where ``global_connect`` came between the routing and the next
+repair, so it runs once at the end. The stage's database, timed at FF
+alone in sign-off's order, then read +16.8 ps, at ``u_tile_0/scan_in[0]``
+(was -5.4 ps).
+
+Detailed routing was measured by endpoint: the hold of each endpoint on
+the global-routing database of c9bdc53 against the same endpoint in that
+build's sign-off run at FF (888 endpoints under 60 ps in both). The
+change has a median of -0.2 ps and a 5th percentile of -9.3 ps; the
+largest losses, up to 18.9 ps, are at the SRAMs' write data pins (18 of
+the 29 endpoints that lost more than 8 ps are on ``u_ram_5``, and most of
+the rest on other SRAMs and the bridge). Repair in the stage therefore
+adds 10 ps to the 8 ps of hold uncertainty at the SRAMs' clock pins
+(``set_clock_uncertainty -hold`` on those pins, removed before the stage
+writes its constraints). In the trial it added 139 hold buffers there.
