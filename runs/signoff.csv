@@ -1,18 +1,20 @@
 name,figure,value
 seq_tile,bench_cycles_per_event,2
 seq_tile,bench_feedback_cycles,13
-seq_tile,cell_area_um2,4826.46
+seq_tile,bench_virus_end_ns,76494.7
+seq_tile,bench_virus_start_ns,74058
+seq_tile,cell_area_um2,4578.44
 seq_tile,core_area_um2,7020.21
 seq_tile,die_area_um2,7389.03
 seq_tile,excepted_endpoints,0
 seq_tile,exceptions,2
-seq_tile,hold_slack_ns,0.014786
+seq_tile,hold_slack_ns,0.00836
 seq_tile,period_ns,1.176
-seq_tile,power_mw,3.49663
-seq_tile,setup_slack_ns,0.012282
+seq_tile,power_mw,10.068
+seq_tile,setup_slack_ns,0.012207
 seq_tile,synth_cells,29217
 seq_tile,timed_endpoints,20958
-seq_tile,wire_length_um,217472
+seq_tile,wire_length_um,208701
 seq_top,bench_cycles_per_event,2
 seq_top,bench_feedback_cycles,13
 seq_top,cell_area_um2,968.462

@@ -321,3 +321,81 @@ which nothing failed any more; the row was removed and the run repeated.
 DRC passed (36 of the die's 80 windows drawn; 27,171 markers in 14 rules
 that stock blocks break too, not judged), as did LVS, routing, equivalence,
 gate-level simulation, bench, coverage, mutants and IR drop (0.20%).
+
+10. Scan hops on their own hold margin, and the routing time
+=============================================================
+
+The routed tile of f30b6b4 grew from 60.0% at the floorplan to 69.2%. Its
+cells by kind, counted by instance name in the databases of each stage, are
+given in the following table (cells, with area in um2).
+
+===================  ==============  ==============  ==============
+Kind                 Placement       Tree            Routed
+===================  ==============  ==============  ==============
+synthesised logic    26,301 (3,975)  26,880 (4,225)  26,882 (4,225)
+design repair        1,018 (93)      1,018 (94)      1,018 (94)
+fanout splits        450 (33)        441 (33)        435 (34)
+hold buffers         0               4,215 (307)     4,313 (315)
+clock tree loads     0               453 (46)        453 (46)
+slew and wire        2 (0)           87 (23)         211 (56)
+===================  ==============  ==============  ==============
+
+The hold buffers were the largest growth. 3,924 of the 4,313 lay on scan
+hops: 3,464 drove a scan input and 460 more stood in chains in front of
+them. Timed in shift mode at FF, the hops of that build read within 1.9 ps
+of sign-off at global routing on 95% of them (median -0.2 ps); the
+buffered hops ended with 31.6 ps at sign-off (median) and the unbuffered
+with 23.5 ps, against 8 ps of hold uncertainty. A hop gets its buffer when
+it reads under the flow's margin of 20 ps, so nearly every hop got one.
+
+The tree stage and the global-route stage now leave the checks at the
+scan inputs out of the stock repair (``set_disable_timing -from CLK -to
+SI`` on the scan flops) and repair them afterwards to their own margin,
+``SCAN_HOLD_MARGIN`` = 12 ps (``flow/common/post_cts.tcl``,
+``flow/seq_tile/global_route_post.tcl``). The margin keeps the 4 to 6 ps
+that hold inside a tile reads worse in flat timing and the routing loss
+of about 7 ps. The ECO stage (``eco.tcl``) gained a hold pass by
+threshold voltage to 8 ps at FF for the few hops that lose more.
+
+``make final-tile tile-views`` (commit b9b2c8f, 14 threads, from the
+tree; placement unchanged) inserted 636 hold buffers after the tree (104
+functional, 532 on scan hops) and 62 after global routing. The routed
+tile holds 1,067 hold buffers in place of 4,313, 30,322 cells in place of
+33,616 and 4,607.0 um2 with taps, 65.6% in place of 69.2%. The ECO
+stage::
+
+   [INFO FLW-0901] before: setup WNS -2.2 ps, hold WNS 8.4 ps, 0 slew violations
+   [INFO FLW-0905] setup: 2 cells swapped
+   [INFO FLW-0906] hold: 0 cells swapped on paths under 8 ps
+   [INFO FLW-0901] after, functional mode: setup WNS 12.2 ps, hold WNS 8.4 ps, 0 slew violations
+
+The flow's final report read setup +12.2 ps at SS, hold +8.4 ps at FF,
+skew 24.7 ps at SS and 22.2 ps at FF, and 22.3% SLVT cells.
+
+Detailed routing did not get faster. The first pass left 12,544
+violations in place of 14,084, but the router spent the same work::
+
+   f30b6b4:  cpu time = 21:12:51, elapsed time = 01:59:38   (first pass 14,084)
+   b9b2c8f:  cpu time = 21:18:57, elapsed time = 02:11:40   (first pass 12,544)
+
+(the second run shared the machine with trial runs). Passes 1 and 2 rip
+up and route every worker again, and each took as long as the first (25
+to 34 min on 14 threads); the violations that they meet are pin access
+on M2 (2,937 end-of-line keep-outs and 1,749 rechecks in the first pass)
+and spacing on M3 (1,245), in the flop arrays of the cores and queues,
+which the hold buffers barely touched. The tile's build took 2 h 44 min,
+2 h 16 min of it in detailed routing, so the aim of 4 hours for the
+whole sign-off from an empty build is not met (section 11).
+
+The whole sign-off run of this tile (commit 5eaacff, whose flow is that of
+b9b2c8f, ``--record``, ``-j 6``, 30 min, beside the top's build) passed,
+with power and drop over the power-virus window::
+
+   SIGNOFF PASS seq_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, record
+   power_mw=10.068 setup_slack_ns=0.012207 hold_slack_ns=0.00836 cell_area_um2=4578.4 die_area_um2=7389
+
+Setup +12.2 ps at SS, hold +8.4 ps at FF (``u_queue1/g_entry[12]`` stamp
+to a scan input at 29.0 ps is the worst scan hop in shift mode), port
+registers within 9.8 ps of the mean, clock slew at most 23.2 ps, worst
+data slew 283.3 ps against 320 ps, IR drop 0.333% on ``VDD`` and 0.349% on
+``VSS`` against 0.5%, and the planted REARM fault caught by the queue run.
