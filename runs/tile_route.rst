@@ -394,8 +394,8 @@ with power and drop over the power-virus window::
    SIGNOFF PASS seq_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, record
    power_mw=10.068 setup_slack_ns=0.012207 hold_slack_ns=0.00836 cell_area_um2=4578.4 die_area_um2=7389
 
-Setup +12.2 ps at SS, hold +8.4 ps at FF (``u_queue1/g_entry[12]`` stamp
-to a scan input at 29.0 ps is the worst scan hop in shift mode), port
+Setup +12.2 ps at SS and hold +8.4 ps at FF, the worst hold a scan hop
+between two stamp registers of queue 0 (+29.0 ps at SS), port
 registers within 9.8 ps of the mean, clock slew at most 23.2 ps, worst
 data slew 283.3 ps against 320 ps, IR drop 0.333% on ``VDD`` and 0.349% on
 ``VSS`` against 0.5%, and the planted REARM fault caught by the queue run.
