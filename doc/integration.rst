@@ -18,10 +18,13 @@ Ports and registers are given in the interface datasheet (Sialkota-SEQ
 sequencer: interface datasheet), and the floorplan in the specification
 (Sialkota-SEQ sequencer: specification, section 7).
 
-Figures below name the run that gave them. The tile was signed off at
-commit ``f30b6b4`` and the top, on that tile, at commit ``c9bdc53``, each
-with ``SIGNOFF PASS``. Figures of the top rest on the SRAM's typical-only
-view and are estimates (section 9).
+Figures below name the run that gave them. The tile and the top built
+with the flow of ``b9b2c8f`` each passed a whole sign-off run
+(``SIGNOFF PASS``) with power and drop over the power-virus window; the
+tile and top of ``f30b6b4`` and ``c9bdc53`` had passed theirs on the whole
+workload run. Where a figure names the older runs, it has not been taken
+again. Figures of the top rest on the SRAM's typical-only view and are
+estimates (section 9).
 
 2. Tile abstract
 ================
@@ -239,32 +242,35 @@ y = 30.84 um, and the bump at that corner is ``VDD``. Each bump pad of
 5.3 Power and static drop
 -------------------------
 
-The present figures come from the testbench's ``workload`` run at TT over
-its whole 47,410 ns, as the sign-off runs of each level took them. The
-power-virus window has not been measured yet, and its column stays empty
-until it is.
+Sign-off takes power at TT and the static drop over the power-virus window
+at the end of the testbench's ``workload`` run (2,436.7 ns, 2,072 cycles),
+in which all 16 channels issue, branch, load results and release events.
+The figures of the whole ``workload`` run, which is mostly program loading,
+are given beside them in the following table. The virus column comes from
+the sign-off runs of the tile and top built with the flow of ``b9b2c8f``,
+the workload column from those of ``f30b6b4`` and ``c9bdc53``.
 
-=================================  ============================  ================
+=================================  ============================  ==============================
 Quantity                           Workload run                  Power virus
-=================================  ============================  ================
-tile power                         3.50 mW (``f30b6b4``)         not measured yet
-top power, all of it               73.96 mW (``c9bdc53``)        not measured yet
-of which 8 tiles                   27.97 mW, 3.497 mW each       not measured yet
-of which 8 SRAMs                   43.35 mW                      not measured yet
-of which the top's own cells       2.64 mW                       not measured yet
-tile drop, worst rail              0.20% (1.415 mV, ``VSS``)     not measured yet
-top drop, worst rail               1.23% (8.60 mV, ``VSS``)      not measured yet
-sum, at 1.25 times the power       1.79%                         not measured yet
-=================================  ============================  ================
+=================================  ============================  ==============================
+tile power                         3.50 mW                       10.07 mW
+top power, all of it               73.96 mW                      128.32 mW
+of which 8 tiles                   27.97 mW, 3.497 mW each       80.54 mW, 10.07 mW each
+of which 8 SRAMs                   43.35 mW                      43.45 mW
+of which the top's own cells       2.64 mW                       4.33 mW
+tile drop, worst rail              0.20% (1.415 mV, ``VSS``)     0.349% (2.45 mV, ``VSS``)
+top drop, worst rail               1.23% (8.60 mV, ``VSS``)      1.539% (10.8 mV, ``VDD``)
+sum, at 1.25 times the power       1.79%                         2.36%
+=================================  ============================  ==============================
 
-The SRAMs' share is 19.35 mW from their typical-only Liberty view and
-3 mW each that the sign-off configuration adds, so it is an estimate. The
-tile's Liberty view has no power, and each tile counts with the power of
-the tile's own run. The drop of the tile is 0.200% on ``VDD`` and 0.202% on
-``VSS`` against its share of 0.5%, and that of the top 1.17% on ``VDD``
-and 1.23% on ``VSS`` against 1.9%, at 0.7 V. The limit is 3% at 1.25
-times the power-virus power. The drop maps of both levels are part of the
-hand-off (section 8).
+Each SRAM counts as the power of its typical-only Liberty view (2.43 mW)
+plus the 3 mW that the sign-off configuration adds to every instance, so
+the SRAMs' share is an estimate and lies above the 3 mW a copy that the
+specification states. The tile's Liberty view has no power, and each tile
+counts with the power of the tile's own run. The limits are 0.5% for the
+tile and 1.9% for the top at 0.7 V, and 3% at 1.25 times the power-virus
+power for their sum. The drop maps of both levels and the record of hot
+spots are part of the hand-off (section 8).
 
 6. Resets
 =========

@@ -98,7 +98,28 @@ With the workload, the top's worst points lay at clock delay cells in the
 spine (8.2 and 8.6 mV), which the SRAMs' current sets; under the virus the
 tiles' current moves them into the tile rows.
 
-4. Hot-spot fixes
+4. Sign-off of both levels under the virus
+==========================================
+
+The whole sign-off runs of the rebuilt tile and top (flow of b9b2c8f,
+bench of 373b7f4) took power and drop over the window, each tile at the
+10.07 mW of the tile's own run. Their figures are given in the following
+table.
+
+=====  ==========  ===============================  ===============================
+Level  Power (mW)  VDD drop                         VSS drop
+=====  ==========  ===============================  ===============================
+tile   10.07       0.333% at clkbuf_leaf_57         0.349% at clkbuf_leaf_57
+top    128.32      1.539% at u_tile_3 (348, 173)    1.498% at u_tile_4 (47, 39)
+=====  ==========  ===============================  ===============================
+
+The top's power is eight tiles at 80.54 mW, the SRAMs at 43.45 mW and the
+top's own cells at 4.33 mW. The summed drop is 0.349% + 1.539% = 1.89% at
+the virus power, 2.36% at 1.25 times it, against 2.4% and 3%. The maps of
+both rails of both levels are ``ir_*.png`` beside this record, described
+in ``ir_maps.txt``.
+
+5. Hot-spot fixes
 =================
 
 No level misses its share, so no hot spot was fixed. Should a later build

@@ -622,11 +622,10 @@ The drop maps of both runs are ``runs/ir_*.png``.
 
 * Both ECO sessions read the constraints before their extraction, so
   their port budgets count from another reference register than
-  sign-off's (section 15); reading them after the extraction changes the
-  tile's ECO stage too, and has not been done.
+  sign-off's (section 15). Done in section 18.
 * The hold lost inside the global-routing stage after its repair, and in
   detailed routing (section 15), is mended only by the trim, with 2.8 ps
-  left at FF; neither cause is traced.
+  left at FF. Traced in section 17 and fixed in the flow (section 18).
 
 17. Hold lost after global routing, traced
 ==========================================
@@ -668,3 +667,51 @@ the rest on other SRAMs and the bridge). Repair in the stage therefore
 adds 10 ps to the 8 ps of hold uncertainty at the SRAMs' clock pins
 (``set_clock_uncertainty -hold`` on those pins, removed before the stage
 writes its constraints). In the trial it added 139 hold buffers there.
+
+18. Top on the tile of the scan hold margin
+===========================================
+
+``make final-top top-views`` (commit 5eaacff, whose flow is that of
+b9b2c8f, 10 threads) rebuilt the top from synthesis on the tile of
+``runs/tile_route.rst`` section 10 (tile insertion 194.8 to 236.2 ps at
+SS). The tree stage inserted 565 hold buffers and the global-route stage
+289 (182 in the stock repair, 107 in the hook's first round, none in its
+second). Detailed routing took 43.7 min, 5.9 h of CPU, against 91 min and
+9.5 h for the top of c9bdc53; its first pass left 1,828 violations
+(2,270). The flow took 72 min to the final report.
+
+The trim's session now reads the constraints after its extraction. It
+found hold +7.0 ps at FF and setup +39.4 ps at SS on the routed top, and
+applied one clock buffer swap on ``host_clk`` and three slew swaps at the
+output buffers; its hold pass swapped nothing::
+
+   [INFO FLW-0112] clk before, WC 469.4 to 545.3 ps (75.9), BC 279.1 to 347.2 ps (68.1), setup WNS 39.4 ps, hold WNS 7.0 ps
+   [INFO FLW-0114] setup: 0 cells swapped on paths under 15 ps
+   [INFO FLW-0115] hold: 0 cells swapped on paths under 5 ps
+
+The flow's final report read hold 18.4 ps at the SRAMs' inputs at both
+corners, 8,429 cells of the top's own (4,034 buffers) and 977.4 um2.
+
+The whole sign-off run (``--record``, ``-j 10``, 43 min, DRC included)::
+
+   SIGNOFF PASS seq_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   power_mw=128.32 setup_slack_ns=0.039394 hold_slack_ns=0.006967 cell_area_um2=977.38 die_area_um2=83901
+
+* slack: setup +39.4 ps at SS, hold +7.0 ps at FF (a scan path from
+  ``u_cw/cw_data[238]`` to ``u_cw/cw_data[108]``), +19.6 ps at TT and
+  +26.2 ps at SS; shift mode met.
+* electrical: no pin over at any corner; worst slew 313.4 ps at SS on
+  ``cw_data[36]`` against 320 ps.
+* clocks: port registers within 36.5 ps of the mean at SS (limit
+  58.8 ps), ``host_clk`` within 10.7 ps; clock slew at most 31.5 ps.
+* power 128.3 mW over the power-virus window: eight tiles at 10.07 mW of
+  the tile's own run, SRAMs 43.45 mW, the top's own cells 4.33 mW. IR drop
+  1.539% on ``VDD`` at ``u_tile_3`` and 1.498% on ``VSS`` at ``u_tile_4``
+  against 1.9% (``runs/ir_hotspots.rst``).
+* drc (no violation beyond the stock markers), LVS, routing, grid, macros,
+  crossings, equivalence, gatesim, bench, coverage, mutants, faults and
+  levels pass.
+
+Hold at FF is now met by the flow before the trim, with 7.0 ps at the
+worst scan path and 18.4 ps at the SRAM inputs, where the trim of c9bdc53
+had to swap 17 cells to reach 2.8 ps.
