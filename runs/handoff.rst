@@ -141,12 +141,27 @@ Each check of the hand-off failed on its bad input in ``tests/cases``::
 
 Neither failed gathering wrote a folder.
 
-6. Open items
+6. Hand-off of the virus sign-off
+=================================
+
+``make handoff`` and ``make -j3 handoff-readback`` ran again at commit
+8418a48 on the tile and top built with the flow of b9b2c8f and their
+sign-off runs, with the record of hot spots in place::
+
+   PASS handoff: 38 files, 413.4 MB, in build/handoff (checkout 8418a48)
+   READBACK timing SS func: setup WNS 39.4 ps (TNS 0.0), hold WNS 26.2 ps (TNS 0.0), 0 unconstrained endpoints
+   READBACK timing FF func: setup WNS 319.7 ps (TNS 0.0), hold WNS 7.0 ps (TNS 0.0), 0 unconstrained endpoints
+   PASS handoff-gds: seq_top holds 8 placements of seq_tile, with the tile's geometry
+
+All six sessions bound the eight tiles and equal the top's sign-off
+figures (setup +39.4 ps at SS, hold +7.0 ps at FF, +19.6 ps at TT). The
+clock reaches the tiles' ``clk`` pins between 278.1 and 328.8 ps at SS,
+210.6 and 249.0 ps at TT and 173.0 and 205.4 ps at FF, early to late with
+the derates.
+
+7. Open items
 =============
 
-* ``build/handoff`` is written only once the record of IR hot-spot fixes
-  exists. The read-back of this record ran on the gathered copy described
-  in section 2.
 * The hand-off checks the views against the sign-off runs by content, but
   the flat timing and skew logs only by date (19:07 and 19:00, after both
   runs). Their sessions record no hash of what they read.
@@ -155,7 +170,5 @@ Neither failed gathering wrote a folder.
   where that command is installed.
 * The tile's LEF obstructs M1 to M6 over its whole outline, the keep-out
   included, although the layout is empty there.
-* ``make`` now ends with the hand-off, which needs the sign-off runs, so a
-  build from a clean checkout stops there until ``make signoff`` has run.
-* The hand-off's own checks are not in CI. They need no build and take
-  about 2 s.
+* ``make`` runs the whole sign-off before the hand-off, since the folder
+  takes the sign-off runs' parasitics and reports.

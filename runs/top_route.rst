@@ -715,3 +715,19 @@ The whole sign-off run (``--record``, ``-j 10``, 43 min, DRC included)::
 Hold at FF is now met by the flow before the trim, with 7.0 ps at the
 worst scan path and 18.4 ps at the SRAM inputs, where the trim of c9bdc53
 had to swap 17 cells to reach 2.8 ps.
+
+The project's own checks on both sign-off runs (``make -k own-checks
+own-ir-maps``, in parts)::
+
+   PASS own-scan     seq_tile 4 chains of 1,290 flops; seq_top 8 chains, 41,853 of 41,853 scan flops
+   PASS own-scan4    the same chains from every flop unknown, in Icarus with four states
+   PASS own-xreset   seq_tile 64 cycles, seq_top 171 core and 18 host cycles, no control output unknown
+   PASS own-slvt     seq_tile 22.3% (6,776 of 30,322), seq_top 1 of 8,429
+   PASS own-util     seq_tile 60.0% at the floorplan, 65.2% routed; seq_top 5.1%
+   PASS own-skew     clk chip-wide 90.6 ps, within blocks 28.0 ps, host_clk 23.0 ps
+   PASS own-flat     func setup +12.2 ps at SS, hold +7.0 ps at FF; shift met
+   PASS own-ir-sum   tile 0.35% + top 1.54% = 1.89% at the sign-off runs' power, 2.36% at 1.25 times it
+   PASS own-feedback 13 cycles, at most 14
+
+The halt and saturation benches (``own-halt-idle``,
+``own-late-saturation``) run on the RTL and passed in CI's set.

@@ -36,7 +36,7 @@ def drop(path):
 tile = drop(arguments.tile)
 top = drop(arguments.top)
 total = tile + top
-line = "tile %.2f%% + top %.2f%% = %.2f%% at the workload's power, %.2f%% at %.2f times it" % (
+line = "tile %.2f%% + top %.2f%% = %.2f%% at the power of the sign-off runs, %.2f%% at %.2f times it" % (
     tile, top, total, total * arguments.scale, arguments.scale)
 if total > arguments.limit:
     fail("%s, over %.2f%%" % (line, arguments.limit))

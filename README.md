@@ -11,58 +11,62 @@ timeline reaches their stamp.
 
 ![Routed top, 396 x 212 um: eight tiles in two rows, SRAM pairs and the top's logic in the spine](runs/seq_top_routed.png)
 
-Both levels are **signed off**: the tile (commit f30b6b4) and the top
-(commit c9bdc53) each passed a whole sign-off run (SIGNOFF PASS, 27 and
-30 checks). The tile reads setup +12.3 ps at SS and hold +14.8 ps at FF;
-the top, on that tile, setup +45.9 ps at SS and hold +2.8 ps at FF, with
-DRC, LVS, IR drop (1.23%) and electrical passed; the top's figures rest on
-the SRAM's typical-only view and are estimates. The top's trim stage
-mends its last hold misses by threshold voltage on the routed database
-(`runs/top_route.rst` section 15). The project's own checks ran on both
-sign-off runs; their figures are in the table below. Nothing is pending in
-`signoff/pending`, open weaknesses are listed under known gaps, and RTL
-freeze is declared below.
+Both levels pass their whole sign-off run (SIGNOFF PASS, 28 checks for
+the tile and 30 for the top) with power and static IR drop taken under the
+power-virus window, on builds with the flow of commit b9b2c8f: the tile
+reads setup +12.2 ps at SS, hold +8.4 ps at FF and 0.35% of drop; the top,
+on that tile, setup +39.4 ps, hold +7.0 ps and 1.54% of drop, with DRC,
+LVS and electrical passed. The top's hold is now met by the flow, and its
+trim stage swapped only four cells. The project's own checks pass on both
+runs. The design is **not yet signed off** as the specification defines
+it: these runs reused stages of earlier builds whose inputs had not
+changed, and the clean run of `make signoff` from an empty build has not
+been made. The top's figures rest on the SRAM's typical-only view and are
+estimates. Nothing is pending in `signoff/pending`; open weaknesses are
+listed under known gaps.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure, with the run and commit that gave it.
+measured figure, with the run and commit that gave it. Power and IR drop
+are taken over the power-virus window of the bench's `workload` run.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock at SS, tile | 1.176 ns, setup slack >= 0 | +12.3 ps | tile sign-off (f30b6b4) |
-| Core clock at SS, top | 1.176 ns, setup slack >= 0 | +45.9 ps (estimate) | top sign-off (c9bdc53) |
-| Hold at FF | >= 0 | tile +14.8 ps; top +2.8 ps (estimate) | tile sign-off (f30b6b4), top sign-off (c9bdc53) |
-| Throughput | <= 2.0 cycles per event | 2.0 | bench `workload` (6d1138d) |
-| Feedback latency | <= 14 cycles | 13 | bench `feedback`, own-feedback on the top sign-off (c9bdc53) |
-| Skew, tile | <= 80 ps | 29.1 ps at SS, 30.2 ps at FF | tile final report (f30b6b4) |
-| Skew, chip-wide | <= 100 ps | 84.6 ps flat with extracted parasitics, 31.9 ps within a tile; host_clk 38.4 ps (estimate) | own-skew on both sign-off runs (f30b6b4, c9bdc53) |
-| Flat timing across the hierarchy | setup and hold >= 0 | func setup +12.3 ps at SS, hold +2.8 ps at FF; shift met (estimate) | own-flat on both sign-off runs (f30b6b4, c9bdc53) |
-| Static IR drop | 3% at 1.25 x power-virus power | 1.79% (tile 0.20% + top 1.23% = 1.43% at the workload's power; estimate) | own-ir-sum on both sign-off runs (f30b6b4, c9bdc53) |
-| Static IR drop, shares | tile 0.5%, top 1.9% | tile 0.20%, top 1.23% (estimate) | tile sign-off (f30b6b4), top sign-off (c9bdc53) |
-| SLVT share | <= 28% of cells | tile 20.2% (6,776 of 33,616); top 2 cells (0.0%) | own-slvt on the final databases (f30b6b4, c9bdc53) |
-| Tile outline | about 1.25:1 at 60% | 95.7 x 77.2 um (1.24:1), 60.0% at the floorplan, 69.2% routed | own-util (6d1138d), tile final report (f30b6b4) |
+| Core clock at SS, tile | 1.176 ns, setup slack >= 0 | +12.2 ps | tile sign-off (b9b2c8f) |
+| Core clock at SS, top | 1.176 ns, setup slack >= 0 | +39.4 ps (estimate) | top sign-off (b9b2c8f) |
+| Hold at FF | >= 0 | tile +8.4 ps; top +7.0 ps (estimate) | tile and top sign-off (b9b2c8f) |
+| Throughput | <= 2.0 cycles per event | 2.0 | bench `workload` (373b7f4) |
+| Feedback latency | <= 14 cycles | 13 | bench `feedback`, own-feedback on the top sign-off (b9b2c8f) |
+| Skew, tile | <= 80 ps | 24.7 ps at SS, 22.2 ps at FF; 28.0 ps flat | tile final report, own-skew (b9b2c8f) |
+| Skew, chip-wide | <= 100 ps | 90.6 ps flat with extracted parasitics; host_clk 23.0 ps (estimate) | own-skew on both sign-off runs (b9b2c8f) |
+| Flat timing across the hierarchy | setup and hold >= 0 | func setup +12.2 ps at SS, hold +7.0 ps at FF; shift met (estimate) | own-flat on both sign-off runs (b9b2c8f) |
+| Static IR drop | 3% at 1.25 x power-virus power | 2.36% (tile 0.35% + top 1.54% = 1.89% at the virus power) (estimate) | own-ir-sum on both sign-off runs (b9b2c8f) |
+| Static IR drop, shares | tile 0.5%, top 1.9% | tile 0.349%, top 1.539% (estimate) | tile and top sign-off (b9b2c8f) |
+| Power under the virus | none | tile 10.07 mW; top 128.3 mW (estimate) | tile and top sign-off (b9b2c8f) |
+| SLVT share | <= 28% of cells | tile 22.3% (6,776 of 30,322); top 1 cell | own-slvt on the final databases (b9b2c8f) |
+| Tile outline | about 1.25:1 at 60%, at most 7,400 um2 | 95.7 x 77.2 um (1.24:1, 7,389 um2), 60.0% at the floorplan, 65.2% routed | own-util (b9b2c8f) |
+| Top outline | at most 84,000 um2 | 396.4 x 211.7 um (83,901 um2) | top sign-off (b9b2c8f) |
 | Channels between tiles | <= 12 um | 4.536 um | top floorplan (6a031b5) |
-| Tile cells | 29,000 planned | 29,217 at synthesis, queue depth 20 | tile synthesis (6d1138d) |
-| Scan chains | every chain shifts | tile 4 x 1,290 flops; top 8 chains of 41,853 flops in all | own-scan on the final databases (tile f30b6b4, top c9bdc53) |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | CI (6a031b5) |
-| Mutants caught | 26 of 30 and 14 of 20 per level | tile 30 and 20, top 29 and 20 | CI (6a031b5) |
+| Tile cells | 29,000 planned | 29,217 at synthesis (queue depth 20), 27,968 placed, 30,322 routed | tile synthesis (6d1138d), tile databases (b9b2c8f) |
+| Top cells of its own | 16,000 planned | 4,792 at synthesis, 6,071 placed, 8,429 routed | top synthesis and databases (b9b2c8f) |
+| Chip cells as placed | about 248,000 | 229,815 placed (241,605 with taps), 251,005 routed | tile and top databases (b9b2c8f) |
+| Scan chains | every chain shifts | tile 4 x 1,290 flops; top 8 chains of 41,853 flops in all, also from every flop unknown | own-scan, own-scan4 on the final databases (b9b2c8f) |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | tile and top sign-off (b9b2c8f) |
+| Mutants caught | 26 of 30 and 14 of 20 per level | tile 30 and 20, top 29 and 20 | sign-off with the bench of 373b7f4 |
 
-Figures of the top rest on the SRAM's typical-only view, so they are
-estimates. The top's power at the workload is 74.0 mW (c9bdc53), 71.3 mW
-of it in the SRAMs' typical-only view, and the tile's own 3.50 mW
-(f30b6b4).
-
-The tile's flow splits every net of more than 32 loads in its design
-repair (`flow/common/fanout.tcl`), which took the two long register-file
-read-select nets under the slew limit before routing; the routed tile is
-then repaired by threshold voltage (`flow/seq_tile/eco.tcl`): eight cells
-became their SLVT twin, which keeps every wire, and setup went from -5.8
-to +12.3 ps. The top's clock leaves are split past the tree builder's
-dummy loads, and a stage on the routed top (`clock_trim.tcl`) evens out
-the clock arrivals and repairs slew, setup and hold by threshold voltage,
-with no new wires. See `runs/tile_route.rst` section 9 and
-`runs/top_route.rst` sections 12, 13 and 15.
+Under the power-virus window the tile draws 10.07 mW (clock 2.18, sequential
+2.57, combinational 5.44 mW on the layout of f30b6b4), against 3.50 mW
+over the whole workload run. The top draws 128.3 mW: eight tiles at
+80.5 mW, eight SRAMs at 43.5 mW and its own cells at 4.3 mW. Each SRAM
+counts as its typical-only Liberty's 2.43 mW plus the specification's
+3 mW, which sign-off adds to the view's power, so the SRAM figure is
+conservative. The top's own logic (host bridge and decode, memory BIST,
+result and sync broadcast, codeword retiming and the eight SRAM muxes)
+came to 4,792 cells at synthesis against the 16,000 planned. See
+`runs/ir_hotspots.rst` for the drop and its hot spots, and
+`runs/tile_route.rst` section 10 and `runs/top_route.rst` sections 17 and
+18 for the builds.
 
 ## RTL freeze
 
@@ -70,42 +74,66 @@ The RTL is frozen from commit 6d1138d (queue depth 20). A later RTL change
 needs a reason from a report, a review finding or a failing test, named in
 its commit message and in runs/.
 
-## Known gaps in verification
+## Verification added
 
-The following are not tested or not measured yet, and stand open:
+- `make own-halt-idle` checks the bound of 4 cycles from a halt to
+  `tile_idle` on a tile bench of the RTL with 156 halting writes (straight
+  code, taken branches, a store on a full queue, a load on a result, both
+  cores at once). `tile_idle` rose 1 cycle after `reg_ack` in every case.
+  CI runs it.
+- `make own-late-saturation` sends 66,537 late events through channel 0
+  of a tile bench. `LATE0` read 0xFFFE after 65,534, then held 0xFFFF
+  until a write cleared it, while `LATE1` counted only its own. CI runs it
+  (19 s).
+- The bench's `queue` run pushes in the exact cycle of a `REARM`: that push
+  is discarded and the later ones are kept. A planted fault
+  (`tests/cases/rearm_push_kept.patch`) is caught by it in the tile's
+  sign-off and in CI.
+- `make own-scan4` shifts every chain of the final netlists in Icarus with
+  the kit's four-state cell models from every flop unknown; each output
+  must be known and exact after the chain's length.
 
-- The late counters' saturation at 0xFFFF, which needs 65,535 late events.
-- The bound of 4 cycles from a halt to `tile_idle`, which the top's pins
-  cannot show; the testbench reads `IDLE` after the halt write instead.
-- A push in the exact cycle of a `REARM`.
-- The scan shift check runs in Verilator, which has two states, so an
-  unknown value on a chain at power-up is not seen there.
-- The tile's detailed routing took 2 h 45 min on 8 threads, 2 h 22 min on
-  12 and 2 h 4 min on 14 (about 14,000 violations after the first pass),
-  from 69% utilization after the tree and the dense straps over the cores
-  and queues.
+## Known gaps
+
+The following stand open:
+
+- The clean run of `make signoff` from an empty build, which signs the
+  design off, has not been made; the sign-off runs above come from builds
+  that reused earlier stages of unchanged inputs.
+- The tile's detailed routing takes 2 h 16 min on 14 threads (21.3 h of
+  CPU) and the top's 44 min, so the whole `make signoff` takes about
+  5 h 20 min (tile 2 h 55 min, top 1 h 25 min, the top's sign-off 43 min
+  and the own checks about 20 min, the tile's sign-off beside the top's
+  build) and misses the aim of 4 hours (`runs/tile_route.rst` section 10).
+  Cutting 3,246 hold buffers from the tile did not shorten it.
+- The virus loop has 4 cycles without a push in each pass of 28 (2.33
+  cycles per event rather than 2), and a core that loses a single cycle
+  and regains it between the bench's samples would not be seen. That the
+  fetch port is busy in every SRAM slot rests on the no-stall argument
+  (specification, section 9.1), not on a port.
+- The bench's runs together take about 36 s of the 40 s that sign-off
+  allows.
+- Each SRAM counts as its Liberty's own power (2.43 mW) plus the 3 mW that
+  the specification states, since sign-off adds `macro_mw` to the view's
+  power; the top's power is conservative by 19.5 mW.
 - Both ECO stages decide their swaps in a session that extracts the routed
   database and apply them in another, since the extraction rewrites the
   wires that it reads; a repair that needs new wires on a routed database
   does not route yet.
-- Both ECO sessions (`flow/common/eco_session.tcl`) read the constraints
-  before their extraction, so the port budgets count from a reference
-  register chosen on unextracted clock arrivals, where sign-off extracts
-  first: on the top of 3a7638b the hold of `scan_in[0]` into tile 0 read
-  -5.2 ps with the constraints first and +5.4 ps in sign-off's order, on
-  one extraction. Register-to-register paths read alike in both.
-- The top's hold repair after global routing ended at 19.7 ps, yet the
-  database that the stage wrote, timed at FF alone, misses by up to
-  5.4 ps, and detailed routing moved single paths by up to 22 ps more.
-  Neither loss has been traced. The trim's hold pass mends them on the
-  routed top (`runs/top_route.rst` section 15).
-- The tile's ECO writes its swap list with `join`, so an instance name with
-  an escaped separator would not read back; the top's trim writes one Tcl
-  list a line. The tile's present swaps have no such name.
 - The tile's timing view gives its input pins scalar setup and hold values
   and no slew limit, so the top's own timing cannot see slew at a tile pin;
   the top constrains slew on the whole design and flat timing checks the
   paths across the boundary.
+- The SDC of both levels sources the sign-off tool's `sdc.tcl` for the
+  mean clock arrival of the port budgets, so an integrator needs that file
+  to read them (`doc/integration.rst` section 9).
+- The top's GDS holds the kit's cells twice, once from each level's
+  stream, with equal shapes.
+- The tile benches of `own-halt-idle` and `own-late-saturation` run on the
+  RTL only, and grant every fetch slot.
+- Mutant survivor `host_bridge.sv:74` (`~forwarded` stuck at 1) is
+  equivalent under the hold-until-acknowledge protocol
+  (`runs/coverage.rst` section 3).
 
 ## Build and test
 
@@ -113,22 +141,25 @@ The test command, which CI runs, is
 
     make -j3 --output-sync=target ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` at both
-levels (with the planted SRAM fault at the top), the tile's flow through
-global placement with its constraint and supply checks, the early sign-off
-run of the tile on its placed database and of the top on its synthesized
-netlist, the floorplan check, the self-test of the project's own checks and
-the four-state reset simulation. Other targets are listed in the following
+It runs `signoff run --only lock,design,bench,coverage,mutants,faults` at
+both levels (a planted REARM fault at the tile, an SRAM fault at the top),
+the tile's flow through global placement with its constraint and supply
+checks, the early sign-off run of the tile on its placed database and of
+the top on its synthesized netlist, the floorplan check, the self-test of
+the project's own checks and of the hand-off, the four-state reset
+simulation and the two tile benches. Other targets are listed in the following
 table.
 
 | Target | Result |
 |---|---|
-| `make` | both levels to GDS and the hand-off views |
-| `make signoff` | the whole sign-off of the tile, then the top, and the project's own checks |
+| `make` | `make signoff`, then the hand-off folder `build/handoff` |
+| `make signoff` | both levels built, the whole sign-off of the tile, then the top, the project's own checks and the IR maps; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make handoff`, `make handoff-readback` | the hand-off folder, and its views read back as an integrator would |
 | `make place-tile`, `make place-top` | each level through placement |
 | `make final-tile`, `make final-top` | each level routed, filled and streamed to GDS |
 | `make tile-views`, `make top-views` | LEF, Liberty per corner, netlist, SPEF, GDS and SDC |
 | `make own-checks` | the project's own checks on the final data |
+| `make own-halt-idle`, `make own-late-saturation`, `make own-scan4` | the tile benches and the four-state scan shift |
 | `make tile-abstract` | LEF and Liberty of the tile for the top |
 | `make check-floorplan` | floorplan and scan targets of both levels |
 | `make bump-sources-top` | the top's bump feed points for sign-off |
@@ -138,11 +169,12 @@ reruns when the content of its inputs changes.
 
 ## Required tools
 
-The sign-off is the installed `signoff` command (`signoff help`), configured
-in `signoff/seq_tile.toml` and `signoff/seq_top.toml` with the specification's
-locked limits. Only its SIGNOFF PASS signs a level off. The flow uses
-OpenROAD-flow-scripts at `$FLOW_HOME` with its ASAP7 platform, Yosys with
-`read_slang`, OpenROAD, Verilator, Icarus Verilog and KLayout.
+The project needs the installed `signoff` command, which is its sign-off
+(`signoff help`). It is configured in `signoff/seq_tile.toml` and
+`signoff/seq_top.toml` with the specification's locked limits, and only
+its SIGNOFF PASS signs a level off. The flow uses OpenROAD-flow-scripts at
+`$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, OpenROAD,
+Verilator, Icarus Verilog and KLayout with its Python module.
 
 ## Layout of the repository
 
