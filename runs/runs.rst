@@ -38,6 +38,12 @@ tile, scan hold margin b9b2c8f  sign-off    +12.2  0        +8.4   0         pas
 top, routed repair     b9b2c8f  sign-off    +39.4  0        +7.0   0         pass  977.4      top_route.rst
 =====================  =======  ==========  =====  =======  =====  ========  ====  =========  ==============================
 
+Release 1.0 takes the tile and top of the flow of b9b2c8f (the last two
+rows). ``signoff run --release`` passed on both: the tile with SIGNOFF
+PASS, 29 checks (at a9a6b66), and the top with SIGNOFF PASS, 31 checks
+(at 8418a48), their figures equal to ``signoff.csv``. The clean run of
+``make signoff`` from an empty build has not been made.
+
 The tiles' hold figures at placement are taken with ideal clocks before the
 clock tree. The trial top's timing is that of its global route, on a tile
 view written from the tile's clock-tree database, and its DRC count is the

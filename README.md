@@ -68,6 +68,17 @@ came to 4,792 cells at synthesis against the 16,000 planned. See
 `runs/tile_route.rst` section 10 and `runs/top_route.rst` sections 17 and
 18 for the builds.
 
+## Release 1.0
+
+Release 1.0 is the commit that adds this section. Its layouts are those of
+the flow of commit b9b2c8f, and `signoff run --release` passed at both
+levels on them: the tile with SIGNOFF PASS (29 checks, at a9a6b66) and the
+top with SIGNOFF PASS (31 checks, at 8418a48), each comparing its figures
+with `runs/signoff.csv`. Later commits before the release change records
+and the label of an own check only. The release comes from the best routed
+databases: the clean run of `make signoff` that signs the design off is
+still to be made (see known gaps).
+
 ## RTL freeze
 
 The RTL is frozen from commit 6d1138d (queue depth 20). A later RTL change
