@@ -34,7 +34,7 @@ top, setup trim        cb111bb  sign-off    +20.2  0        +6.3   0         pas
 tile, fanout limit     f30b6b4  sign-off    +12.3  0        +14.8  0         pass  4826.5     tile_route.rst
 top routed, new tile   9b0b8b4  trim        +43.0  0        -9.4   0         0     n/a        top_route.rst
 top, hold trim         c9bdc53  sign-off    +45.9  0        +2.8   0         pass  968.5      top_route.rst
-tile, scan hold margin b9b2c8f  sign-off    +12.2  0        +8.4   0         pass  4578.4     tile_route.rst
+tile, scan hold 12 ps  b9b2c8f  sign-off    +12.2  0        +8.4   0         pass  4578.4     tile_route.rst
 top, routed repair     b9b2c8f  sign-off    +39.4  0        +7.0   0         pass  977.4      top_route.rst
 =====================  =======  ==========  =====  =======  =====  ========  ====  =========  ==============================
 
