@@ -243,25 +243,15 @@ tile-views: $(TILE_VIEWS)
 # Abstract for the top
 # --------------------------------------------------------------------------
 
-# The top reads the routed tile's views once they exist. Before that, the
-# abstract comes from the placed database, in the same way: one corner a
-# session, from the flow's constraints less the port drivers.
+# The top reads the routed tile's views, one corner a session, from the
+# flow's constraints less the port drivers. The choice is not left to the
+# files present when make starts: from an empty build that would give the
+# top the placed tile's views, whose clock latency is not the routed one.
 TILE_ABSTRACT_FILES = $(addprefix $(TILE_ABSTRACT)/seq_tile,.lef _WC.lib _BC.lib)
 
-ifneq ($(wildcard $(TILE_RESULTS)/6_final.odb),)
 $(TILE_ABSTRACT_FILES) &: $(TILE_VIEWS)
 	mkdir -p $(TILE_ABSTRACT)
 	cp $(addprefix $(TILE_VIEWS_DIR)/seq_tile,.lef _WC.lib _TC.lib _BC.lib) $(TILE_ABSTRACT)/
-else
-$(TILE_ABSTRACT_FILES) &: $(TILE_RESULTS)/3_place.odb
-	grep -v set_driving_cell $(TILE_RESULTS)/3_place.sdc > $(TILE_RESULTS)/3_9_abstract.sdc
-	cp $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_9_abstract.odb
-	$(TILE_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_9_abstract CORNERS=WC
-	$(TILE_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_9_abstract CORNERS=BC
-	$(TILE_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_9_abstract CORNERS=TC TC_LIB_FILES="$(TILE_TC_LIBS)"
-	mkdir -p $(TILE_ABSTRACT)
-	cp $(addprefix $(TILE_RESULTS)/seq_tile,.lef _WC.lib _TC.lib _BC.lib) $(TILE_ABSTRACT)/
-endif
 
 tile-abstract: $(TILE_ABSTRACT_FILES)
 
