@@ -244,14 +244,32 @@ tile-views: $(TILE_VIEWS)
 # --------------------------------------------------------------------------
 
 # The top reads the routed tile's views, one corner a session, from the
-# flow's constraints less the port drivers. The choice is not left to the
-# files present when make starts: from an empty build that would give the
-# top the placed tile's views, whose clock latency is not the routed one.
+# flow's constraints less the port drivers. The choice does not follow the
+# files present when make starts: from an empty build that gave the top
+# the placed tile's views, whose clock latency is not the routed one. CI
+# never routes the tile, so for its goals alone the top's early checks
+# read an abstract of the placed tile, written in the same way.
 TILE_ABSTRACT_FILES = $(addprefix $(TILE_ABSTRACT)/seq_tile,.lef _WC.lib _BC.lib)
 
-$(TILE_ABSTRACT_FILES) &: $(TILE_VIEWS)
+ifneq ($(filter ci ci-early-top,$(MAKECMDGOALS)),)
+$(TILE_ABSTRACT_FILES) &: $(TILE_RESULTS)/3_place.odb FORCE
+	grep -v set_driving_cell $(TILE_RESULTS)/3_place.sdc > $(TILE_RESULTS)/3_9_abstract.sdc
+	cp $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_9_abstract.odb
+	$(TILE_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_9_abstract CORNERS=WC
+	$(TILE_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_9_abstract CORNERS=BC
+	$(TILE_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_9_abstract CORNERS=TC TC_LIB_FILES="$(TILE_TC_LIBS)"
 	mkdir -p $(TILE_ABSTRACT)
-	cp $(addprefix $(TILE_VIEWS_DIR)/seq_tile,.lef _WC.lib _TC.lib _BC.lib) $(TILE_ABSTRACT)/
+	cp $(addprefix $(TILE_RESULTS)/seq_tile,.lef _WC.lib _TC.lib _BC.lib) $(TILE_ABSTRACT)/
+else
+# Copied again whenever the content differs, so that an abstract left by
+# a CI goal in the same build never stands for the routed views.
+$(TILE_ABSTRACT_FILES) &: $(TILE_VIEWS) FORCE
+	mkdir -p $(TILE_ABSTRACT)
+	for view in .lef _WC.lib _TC.lib _BC.lib; do \
+	    cmp -s $(TILE_VIEWS_DIR)/seq_tile$$view $(TILE_ABSTRACT)/seq_tile$$view || \
+	        cp $(TILE_VIEWS_DIR)/seq_tile$$view $(TILE_ABSTRACT)/; \
+	done
+endif
 
 tile-abstract: $(TILE_ABSTRACT_FILES)
 
