@@ -36,13 +36,19 @@ top routed, new tile   9b0b8b4  trim        +43.0  0        -9.4   0         0  
 top, hold trim         c9bdc53  sign-off    +45.9  0        +2.8   0         pass  968.5      top_route.rst
 tile, scan hold 12 ps  b9b2c8f  sign-off    +12.2  0        +8.4   0         pass  4578.4     tile_route.rst
 top, routed repair     b9b2c8f  sign-off    +39.4  0        +7.0   0         pass  977.4      top_route.rst
+tile, clean run        8d91765  sign-off    +12.2  0        +8.4   0         pass  4578.4     signoff_run.rst
+top, clean run         8d91765  sign-off    +39.4  0        +7.0   0         pass  977.4      signoff_run.rst
 =====================  =======  ==========  =====  =======  =====  ========  ====  =========  ==============================
 
 Release 1.0 takes the tile and top of the flow of b9b2c8f (the last two
 rows). ``signoff run --release`` passed on both: the tile with SIGNOFF
 PASS, 29 checks (at a9a6b66), and the top with SIGNOFF PASS, 31 checks
-(at 8418a48), their figures equal to ``signoff.csv``. The clean run of
-``make signoff`` from an empty build has not been made.
+(at 8418a48), their figures equal to ``signoff.csv``.
+
+The last two rows are the clean run of ``make signoff`` from an empty
+build at commit 8d91765, which built both levels from the RTL in one run
+and signs the design off (``signoff_run.rst``). It reproduced the two
+rows before them figure for figure.
 
 The tiles' hold figures at placement are taken with ideal clocks before the
 clock tree. The trial top's timing is that of its global route, on a tile

@@ -385,7 +385,8 @@ on M2 (2,937 end-of-line keep-outs and 1,749 rechecks in the first pass)
 and spacing on M3 (1,245), in the flop arrays of the cores and queues,
 which the hold buffers barely touched. The tile's build took 2 h 44 min,
 2 h 16 min of it in detailed routing, so the aim of 4 hours for the
-whole sign-off from an empty build is not met (section 11).
+whole sign-off from an empty build is not met (``signoff_run.rst``
+section 2).
 
 The whole sign-off run of this tile (commit 5eaacff, whose flow is that of
 b9b2c8f, ``--record``, ``-j 6``, 30 min, beside the top's build) passed,

@@ -11,49 +11,48 @@ timeline reaches their stamp.
 
 ![Routed top, 396 x 212 um: eight tiles in two rows, SRAM pairs and the top's logic in the spine](runs/seq_top_routed.png)
 
-Both levels pass their whole sign-off run (SIGNOFF PASS, 28 checks for
-the tile and 30 for the top) with power and static IR drop taken under the
-power-virus window, on builds with the flow of commit b9b2c8f: the tile
-reads setup +12.2 ps at SS, hold +8.4 ps at FF and 0.35% of drop; the top,
-on that tile, setup +39.4 ps, hold +7.0 ps and 1.54% of drop, with DRC,
-LVS and electrical passed. The top's hold is now met by the flow, and its
-trim stage swapped only four cells. The project's own checks pass on both
-runs. The design is **not yet signed off** as the specification defines
-it: these runs reused stages of earlier builds whose inputs had not
-changed, and the clean run of `make signoff` from an empty build has not
-been made. The top's figures rest on the SRAM's typical-only view and are
-estimates. Nothing is pending in `signoff/pending`; open weaknesses are
-listed under known gaps.
+The design is signed off. One run of `make signoff` from a clean clone of
+commit 8d91765 with an empty `build/` built both levels from the RTL and
+gave SIGNOFF PASS at both: the tile with 28 checks (setup +12.2 ps at SS,
+hold +8.4 ps at FF, 0.35% of drop) and the top, on that tile, with 30
+(setup +39.4 ps, hold +7.0 ps met by the flow, 1.54% of drop), with power
+and static IR drop taken under the power-virus window. The project's own
+checks passed in the same run. Its record is `runs/signoff_run.rst`. Later
+commits change only the abstract that CI's goals read, and records. The
+top's figures rest on the SRAM's typical-only view and are estimates.
+Nothing is pending in `signoff/pending`; open weaknesses are listed under
+known gaps.
 
 ## Targets and results
 
-The table gives each target of the specification against the latest
-measured figure, with the run and commit that gave it. Power and IR drop
+The table gives each target of the specification against the figure of
+the clean sign-off run (`runs/signoff_run.rst`), or of the run and commit
+named where that run does not measure it. Power and IR drop
 are taken over the power-virus window of the bench's `workload` run.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock at SS, tile | 1.176 ns, setup slack >= 0 | +12.2 ps | tile sign-off (b9b2c8f) |
-| Core clock at SS, top | 1.176 ns, setup slack >= 0 | +39.4 ps (estimate) | top sign-off (b9b2c8f) |
-| Hold at FF | >= 0 | tile +8.4 ps; top +7.0 ps (estimate) | tile and top sign-off (b9b2c8f) |
-| Throughput | <= 2.0 cycles per event | 2.0 | bench `workload` (373b7f4) |
-| Feedback latency | <= 14 cycles | 13 | bench `feedback`, own-feedback on the top sign-off (b9b2c8f) |
-| Skew, tile | <= 80 ps | 24.7 ps at SS, 22.2 ps at FF; 28.0 ps flat | tile final report, own-skew (b9b2c8f) |
-| Skew, chip-wide | <= 100 ps | 90.6 ps flat with extracted parasitics; host_clk 23.0 ps (estimate) | own-skew on both sign-off runs (b9b2c8f) |
-| Flat timing across the hierarchy | setup and hold >= 0 | func setup +12.2 ps at SS, hold +7.0 ps at FF; shift met (estimate) | own-flat on both sign-off runs (b9b2c8f) |
-| Static IR drop | 3% at 1.25 x power-virus power | 2.36% (tile 0.35% + top 1.54% = 1.89% at the virus power) (estimate) | own-ir-sum on both sign-off runs (b9b2c8f) |
-| Static IR drop, shares | tile 0.5%, top 1.9% | tile 0.349%, top 1.539% (estimate) | tile and top sign-off (b9b2c8f) |
-| Power under the virus | none | tile 10.07 mW; top 128.3 mW (estimate) | tile and top sign-off (b9b2c8f) |
-| SLVT share | <= 28% of cells | tile 22.3% (6,776 of 30,322); top 1 cell | own-slvt on the final databases (b9b2c8f) |
-| Tile outline | about 1.25:1 at 60%, at most 7,400 um2 | 95.7 x 77.2 um (1.24:1, 7,389 um2), 60.0% at the floorplan, 65.2% routed | own-util (b9b2c8f) |
-| Top outline | at most 84,000 um2 | 396.4 x 211.7 um (83,901 um2) | top sign-off (b9b2c8f) |
+| Core clock at SS, tile | 1.176 ns, setup slack >= 0 | +12.2 ps | tile sign-off (clean run, 8d91765) |
+| Core clock at SS, top | 1.176 ns, setup slack >= 0 | +39.4 ps (estimate) | top sign-off (clean run, 8d91765) |
+| Hold at FF | >= 0 | tile +8.4 ps; top +7.0 ps (estimate) | tile and top sign-off (clean run, 8d91765) |
+| Throughput | <= 2.0 cycles per event | 2.0 | bench `workload` in both sign-off runs (clean run, 8d91765) |
+| Feedback latency | <= 14 cycles | 13 | bench `feedback`, own-feedback on the top sign-off (clean run, 8d91765) |
+| Skew, tile | <= 80 ps | 24.7 ps at SS, 22.2 ps at FF; 28.0 ps flat | tile final report, own-skew (clean run, 8d91765) |
+| Skew, chip-wide | <= 100 ps | 90.6 ps flat with extracted parasitics; host_clk 23.0 ps (estimate) | own-skew on both sign-off runs (clean run, 8d91765) |
+| Flat timing across the hierarchy | setup and hold >= 0 | func setup +12.2 ps at SS, hold +7.0 ps at FF; shift met (estimate) | own-flat on both sign-off runs (clean run, 8d91765) |
+| Static IR drop | 3% at 1.25 x power-virus power | 2.36% (tile 0.35% + top 1.54% = 1.89% at the virus power) (estimate) | own-ir-sum on both sign-off runs (clean run, 8d91765) |
+| Static IR drop, shares | tile 0.5%, top 1.9% | tile 0.349%, top 1.539% (estimate) | tile and top sign-off (clean run, 8d91765) |
+| Power under the virus | none | tile 10.07 mW; top 128.3 mW (estimate) | tile and top sign-off (clean run, 8d91765) |
+| SLVT share | <= 28% of cells | tile 22.3% (6,776 of 30,322); top 1 cell | own-slvt on the final databases (clean run, 8d91765) |
+| Tile outline | about 1.25:1 at 60%, at most 7,400 um2 | 95.7 x 77.2 um (1.24:1, 7,389 um2), 60.0% at the floorplan, 65.2% routed | own-util (clean run, 8d91765) |
+| Top outline | at most 84,000 um2 | 396.4 x 211.7 um (83,901 um2) | top sign-off (clean run, 8d91765) |
 | Channels between tiles | <= 12 um | 4.536 um | top floorplan (6a031b5) |
-| Tile cells | 29,000 planned | 29,217 at synthesis (queue depth 20), 27,968 placed, 30,322 routed | tile synthesis (6d1138d), tile databases (b9b2c8f) |
-| Top cells of its own | 16,000 planned | 4,792 at synthesis, 6,071 placed, 8,429 routed | top synthesis and databases (b9b2c8f) |
-| Chip cells as placed | about 248,000 | 229,815 placed (241,605 with taps), 251,005 routed | tile and top databases (b9b2c8f) |
-| Scan chains | every chain shifts | tile 4 x 1,290 flops; top 8 chains of 41,853 flops in all, also from every flop unknown | own-scan, own-scan4 on the final databases (b9b2c8f) |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | tile and top sign-off (b9b2c8f) |
-| Mutants caught | 26 of 30 and 14 of 20 per level | tile 30 and 20, top 29 and 20 | sign-off with the bench of 373b7f4 |
+| Tile cells | 29,000 planned | 29,217 at synthesis (queue depth 20), 27,968 placed, 30,322 routed | tile synthesis and databases (clean run, 8d91765) |
+| Top cells of its own | 16,000 planned | 4,792 at synthesis, 6,071 placed, 8,429 routed | top synthesis and databases (clean run, 8d91765) |
+| Chip cells as placed | about 248,000 | 229,815 placed (241,605 with taps), 251,005 routed | tile and top databases (clean run, 8d91765) |
+| Scan chains | every chain shifts | tile 4 x 1,290 flops; top 8 chains of 41,853 flops in all, also from every flop unknown | own-scan, own-scan4 on the final databases (clean run, 8d91765) |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | tile and top sign-off (clean run, 8d91765) |
+| Mutants caught | 26 of 30 and 14 of 20 per level | tile 30 and 20, top 29 and 20 | tile and top sign-off (clean run, 8d91765) |
 
 Under the power-virus window the tile draws 10.07 mW (clock 2.18, sequential
 2.57, combinational 5.44 mW on the layout of f30b6b4), against 3.50 mW
@@ -75,9 +74,10 @@ the flow of commit b9b2c8f, and `signoff run --release` passed at both
 levels on them: the tile with SIGNOFF PASS (29 checks, at a9a6b66) and the
 top with SIGNOFF PASS (31 checks, at 8418a48), each comparing its figures
 with `runs/signoff.csv`. Later commits before the release change records
-and the label of an own check only. The release comes from the best routed
-databases: the clean run of `make signoff` that signs the design off is
-still to be made (see known gaps).
+and the label of an own check only. The clean run of `make signoff` at
+commit 8d91765 later rebuilt both levels from an empty build and
+reproduced the release's figures; `signoff run --release` has not been
+run on that commit.
 
 ## RTL freeze
 
@@ -108,15 +108,15 @@ its commit message and in runs/.
 
 The following stand open:
 
-- The clean run of `make signoff` from an empty build, which signs the
-  design off, has not been made; the sign-off runs above come from builds
-  that reused earlier stages of unchanged inputs.
-- The tile's detailed routing takes 2 h 16 min on 14 threads (21.3 h of
-  CPU) and the top's 44 min, so the whole `make signoff` takes about
-  5 h 20 min (tile 2 h 55 min, top 1 h 25 min, the top's sign-off 43 min
-  and the own checks about 20 min, the tile's sign-off beside the top's
-  build) and misses the aim of 4 hours (`runs/tile_route.rst` section 10).
-  Cutting 3,246 hold buffers from the tile did not shorten it.
+- The whole `make signoff` from an empty build took 4 h 56 min at its
+  pinned thread counts (`runs/signoff_run.rst` section 2) and misses the
+  aim of 4 hours. The tile's detailed routing takes 1 h 57 min of it on
+  14 threads, in passes that rip up every worker on M2 pin access and M3
+  spacing (`runs/tile_route.rst` section 10); cutting 3,246 hold buffers
+  from the tile did not shorten it, and the top's build and sign-off
+  cannot start before the tile's views exist.
+- The margins are thin in two places: the top's worst slew is 313.4 ps
+  against 320 ps at SS, and the tile's hold 8.4 ps at FF.
 - The virus loop has 4 cycles without a push in each pass of 28 (2.33
   cycles per event rather than 2), and a core that loses a single cycle
   and regains it between the bench's samples would not be seen. That the
@@ -164,7 +164,7 @@ table.
 | Target | Result |
 |---|---|
 | `make` | `make signoff`, then the hand-off folder `build/handoff` |
-| `make signoff` | both levels built, the whole sign-off of the tile, then the top, the project's own checks and the IR maps; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | both levels built, the whole sign-off of the tile, then the top, the project's own checks and the IR maps; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`; with `-j2` the tile's sign-off runs beside the top's build (about 5 hours from an empty build) |
 | `make handoff`, `make handoff-readback` | the hand-off folder, and its views read back as an integrator would |
 | `make place-tile`, `make place-top` | each level through placement |
 | `make final-tile`, `make final-top` | each level routed, filled and streamed to GDS |
