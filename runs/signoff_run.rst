@@ -93,7 +93,12 @@ Its sign-off run (``--record``, ``-j 8``, 22 min)::
    SIGNOFF PASS seq_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, record
    power_mw=10.068 setup_slack_ns=0.012207 hold_slack_ns=0.00836 cell_area_um2=4578.4 die_area_um2=7389
 
-* Setup +12.2 ps at SS, hold +8.4 ps at FF; 20,958 endpoints timed.
+* Setup +12.2 ps at SS, hold +8.4 ps at FF; 20,958 endpoints timed. The
+  worst setup path runs from ``u_core0/u_fetch_buffer/decode_pc[2]`` to
+  ``u_core0/ex_b_value[19]``, the worst hold path is a scan hop from
+  ``u_queue0/g_entry[8].stamp[8]`` to the scan input of
+  ``u_queue0/g_entry[15].stamp[14]``, and hold at SS reads +29.0 ps, on
+  a scan hop in queue 1.
 * IR drop under the power-virus window, 74,058 to 76,494.7 ns: 0.333% on
   ``VDD`` and 0.349% on ``VSS``, against 0.5%, both at the leaf buffer
   ``clkbuf_leaf_57_clk_regs``.
@@ -119,7 +124,11 @@ Its sign-off run (``--record``, ``-j 8``, 44 min, DRC included)::
    power_mw=128.32 setup_slack_ns=0.039394 hold_slack_ns=0.006967 cell_area_um2=977.38 die_area_um2=83901
 
 * Setup +39.4 ps at SS, hold +7.0 ps at FF, met by the flow before the
-  trim.
+  trim. The worst setup path runs from the tile pin ``u_tile_3/tile_idle``
+  to the enable of the memory BIST's clock gate (``u_bist/u_gate``); the
+  worst hold path is a scan hop in the codeword retiming, from
+  ``u_cw/cw_data[238]`` to the scan input of ``u_cw/cw_data[108]``. The
+  SRAMs' minimum period leaves 1.019 ns of slack.
 * Worst slew 313.4 ps at SS on ``cw_data[36]`` against 320 ps.
 * Port registers within 36.5 ps of the mean at SS (limit 58.8 ps),
   ``host_clk`` within 10.7 ps.
