@@ -90,6 +90,9 @@ $(TILE_KEYS)/names.key: FORCE
 $(TILE_KEYS)/fill.key: FORCE
 	$(call content_key,,$(TILE_FILL))
 
+$(TILE_KEYS)/views.key: FORCE
+	$(call content_key,flow/common/views.tcl constraints/seq_tile.func.sdc,$(TILE_PIN_SLEW))
+
 $(TILE_KEYS)/eco.key: FORCE
 	$(call content_key,flow/seq_tile/eco.tcl flow/seq_tile/eco_apply.tcl flow/common/eco_session.tcl flow/common/vt_setup.tcl flow/common/vt_hold.tcl flow/common/parasitics.tcl constraints/seq_tile.func.sdc,$(TILE_ECO_SETTINGS))
 
@@ -216,22 +219,27 @@ final-tile: route-tile $(TILE_REPORTS)/final_timing.rpt $(TILE_RESULTS)/6_final.
 # Views of the routed tile: abstract, Liberty per corner, netlist, SPEF,
 # GDS and the constraints of both modes. Each corner is written in a
 # session of its own from the flow's constraints less the port drivers,
-# whose delay write_timing_model would count into every arc.
+# whose delay write_timing_model would count into every arc. Each view
+# gives its input pins the slew limit of the kit's cell inputs, 320 ps,
+# and its output pins the capacitance limit of their drivers.
 TILE_VIEWS_DIR = $(TILE_WORK)/views
 TILE_VIEWS     = $(addprefix $(TILE_VIEWS_DIR)/seq_tile,.lef _WC.lib _TC.lib _BC.lib .v .spef .gds .func.sdc .shift.sdc)
+TILE_PIN_SLEW  = 320
 
-$(TILE_VIEWS) &: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds
+define tile_view
+	VIEW_LIBS="$(2)" VIEW_DB=$(TILE_RESULTS)/6_final.odb VIEW_SPEF=$(TILE_RESULTS)/6_final.spef SCAN_EN_FREE=1 \
+	VIEW_SDC=$(TILE_VIEWS_DIR)/views.sdc VIEW_LIB=$(TILE_VIEWS_DIR)/seq_tile_$(1).lib VIEW_PIN_SLEW=$(TILE_PIN_SLEW) $(3) \
+	    $(TILE_OPENROAD) flow/common/views.tcl > $(TILE_LOGS)/views_$(1).log 2>&1 \
+	    || { tail -3 $(TILE_LOGS)/views_$(1).log; exit 1; }
+	grep "^VIEW limits" $(TILE_LOGS)/views_$(1).log
+endef
+
+$(TILE_VIEWS) &: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds $(TILE_KEYS)/views.key
 	mkdir -p $(TILE_VIEWS_DIR)
 	grep -v set_driving_cell constraints/seq_tile.func.sdc > $(TILE_VIEWS_DIR)/views.sdc
-	VIEW_LIBS="$(TILE_WC_LIBS)" VIEW_DB=$< VIEW_SPEF=$(TILE_RESULTS)/6_final.spef SCAN_EN_FREE=1 \
-	VIEW_SDC=$(TILE_VIEWS_DIR)/views.sdc VIEW_LIB=$(TILE_VIEWS_DIR)/seq_tile_WC.lib VIEW_LEF=$(TILE_VIEWS_DIR)/seq_tile.lef \
-	    $(TILE_OPENROAD) flow/common/views.tcl > $(TILE_LOGS)/views_WC.log 2>&1
-	VIEW_LIBS="$(TILE_BC_LIBS)" VIEW_DB=$< VIEW_SPEF=$(TILE_RESULTS)/6_final.spef SCAN_EN_FREE=1 \
-	VIEW_SDC=$(TILE_VIEWS_DIR)/views.sdc VIEW_LIB=$(TILE_VIEWS_DIR)/seq_tile_BC.lib \
-	    $(TILE_OPENROAD) flow/common/views.tcl > $(TILE_LOGS)/views_BC.log 2>&1
-	VIEW_LIBS="$(TILE_TC_LIBS)" VIEW_DB=$< VIEW_SPEF=$(TILE_RESULTS)/6_final.spef SCAN_EN_FREE=1 \
-	VIEW_SDC=$(TILE_VIEWS_DIR)/views.sdc VIEW_LIB=$(TILE_VIEWS_DIR)/seq_tile_TC.lib \
-	    $(TILE_OPENROAD) flow/common/views.tcl > $(TILE_LOGS)/views_TC.log 2>&1
+	$(call tile_view,WC,$(TILE_WC_LIBS),VIEW_LEF=$(TILE_VIEWS_DIR)/seq_tile.lef)
+	$(call tile_view,BC,$(TILE_BC_LIBS))
+	$(call tile_view,TC,$(TILE_TC_LIBS))
 	cp $(TILE_RESULTS)/6_final.v $(TILE_VIEWS_DIR)/seq_tile.v
 	cp $(TILE_RESULTS)/6_final.spef $(TILE_VIEWS_DIR)/seq_tile.spef
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS_DIR)/seq_tile.gds
