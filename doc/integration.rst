@@ -192,9 +192,15 @@ period of their own clock into the first stage of their synchronizer, with
 no hold check, and paths between ``host_clk`` and ``clk`` carry a maximum
 delay of one core period.
 
-The constraints take the reference arrival from the sign-off command's
-``sdc.tcl`` (``at_mean_arrival``), so they are read where that command is
-installed, with the clock tree marked as built.
+The project's constraints take the reference arrival from the sign-off
+command's ``sdc.tcl`` (``at_mean_arrival``), which picks the register whose
+clock arrival lies nearest the mean of its clock's registers at the
+session's corner. The hand-off therefore also carries, for each level,
+mode and corner, generated constraints in which that register stands as
+the ``-reference_pin`` of each budget, as the sign-off run chose it, and
+the clocks are propagated (``seq_top.func.SS.sdc`` and so on). They read in
+a plain OpenROAD or OpenSTA session with that corner's Liberty and
+parasitics and nothing else (section 8).
 
 5. Layers, supply and power
 ===========================
@@ -350,27 +356,33 @@ its reports into ``build/signoff/seq_tile`` and ``build/signoff/seq_top``.
 None of these files is kept in the repository. The folder holds the files
 in the following table.
 
-===============================  =============================================================
-File                             Contents
-===============================  =============================================================
-``seq_tile/seq_tile.lef``        tile abstract: pins, supply pins and obstructions
-``seq_tile/seq_tile_SS.lib``     tile timing at SS, TT and FF (also ``_TT``, ``_FF``), each
-                                 written with only its own corner loaded
-``seq_tile/seq_tile.v``          tile netlist, as routed
-``seq_tile/seq_tile_SS.spef``    tile parasitics of the sign-off run, one file a corner
-``seq_tile/seq_tile.gds``        tile layout
-``seq_tile/seq_tile.func.sdc``   tile constraints, one file a mode (also ``.shift.sdc``)
-``seq_top/seq_top.v``            top netlist
-``seq_top/seq_top_SS.spef``      top parasitics of the sign-off run, one file a corner
-``seq_top/seq_top.gds``          top layout, the tiles included
-``seq_top/seq_top.func.sdc``     top constraints, one file a mode (also ``.shift.sdc``)
-``ir/``                          drop maps of each rail at both levels, their key
-                                 (``ir_maps.txt``) and the record of hot-spot fixes
-``timing/``                      worst setup paths at SS and hold paths at FF of each level
-                                 and mode from sign-off, and flat timing of the chip
-``skew/``                        skew within each tile and chip-wide, at SS and FF
-``MANIFEST``                     each file with its size, hash, source, date and commit
-===============================  =============================================================
+===================================  =============================================================
+File                                 Contents
+===================================  =============================================================
+``seq_tile/seq_tile.lef``            tile abstract: pins, supply pins and obstructions
+``seq_tile/seq_tile_SS.lib``         tile timing at SS, TT and FF (also ``_TT``, ``_FF``), each
+                                     written with only its own corner loaded
+``seq_tile/seq_tile.v``              tile netlist, as routed
+``seq_tile/seq_tile_SS.spef``        tile parasitics of the sign-off run, one file a corner
+``seq_tile/seq_tile.gds``            tile layout
+``seq_tile/seq_tile.func.sdc``       tile constraints, one file a mode (also ``.shift.sdc``), as
+                                     sign-off reads them with the sign-off command's ``sdc.tcl``
+``seq_tile/seq_tile.func.SS.sdc``    generated tile constraints for one mode and corner (also
+                                     ``TT``, ``FF`` and ``shift``), which read alone
+``seq_top/seq_top.v``                top netlist
+``seq_top/seq_top_SS.spef``          top parasitics of the sign-off run, one file a corner
+``seq_top/seq_top.gds``              top layout, the tiles included
+``seq_top/seq_top.func.sdc``         top constraints, one file a mode (also ``.shift.sdc``), as
+                                     sign-off reads them with the sign-off command's ``sdc.tcl``
+``seq_top/seq_top.func.SS.sdc``      generated top constraints for one mode and corner (also
+                                     ``TT``, ``FF`` and ``shift``), which read alone
+``ir/``                              drop maps of each rail at both levels, their key
+                                     (``ir_maps.txt``) and the record of hot-spot fixes
+``timing/``                          worst setup paths at SS and hold paths at FF of each level
+                                     and mode from sign-off, and flat timing of the chip
+``skew/``                            skew within each tile and chip-wide, at SS and FF
+``MANIFEST``                         each file with its size, hash, source, date and commit
+===================================  =============================================================
 
 The hand-off stops, and copies nothing, when an input is missing or
 empty, or when a view is not the one that its level's sign-off run read.
@@ -411,10 +423,13 @@ below. The top covers each as given.
   and 76.2 ps fall at FF). A slow edge at a tile pin is therefore not seen
   by the top's own timing. Flat timing of the whole chip times these paths
   with the tile's netlist and parasitics.
-* The input pins carry no slew limit. The top's constraints set the
-  sign-off limit of 320 ps on the whole design, so that repair buffers long
-  wires to tile pins, and sign-off's electrical check at the top reads
-  292.7 ps at worst (``c9bdc53``).
+* Each input pin carries a slew limit of 320 ps (``max_transition``), the
+  limit that the kit gives every cell input inside the tile, and each
+  output pin the capacitance limit of the cell that drives it less the
+  load already on its net inside the tile, at most the largest load of its
+  own delay tables (``max_capacitance``). Repair and timing at the top
+  therefore see both at the tile's pins. The top's constraints also set the
+  limit of 320 ps on the whole design, which holds it at the top's ports.
 * The clock insertion delay is a scalar minimum and maximum, and the model
   holds no power. The top's tree is balanced on those values, and flat skew
   is measured to the tile's registers.

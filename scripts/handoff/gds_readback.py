@@ -3,6 +3,7 @@
 # ==========================================================================
 
 import argparse
+import struct
 import sys
 import xml.etree.ElementTree as tree
 
@@ -49,12 +50,42 @@ def label(info):
 # Both layouts
 # --------------------------------------------------------------------------
 
+def structure_names(path):
+    """Each structure name that a GDS stream defines, in order; None for another format."""
+    with open(path, "rb") as handle:
+        data = handle.read()
+    if len(data) < 4 or data[2:4] != b"\x00\x02":
+        return None
+    names = []
+    position = 0
+    while position + 4 <= len(data):
+        length, kind = struct.unpack(">HB", data[position:position + 3])
+        if length < 4:
+            fail("%s: record of length %d at byte %d" % (path, length, position))
+        if kind == 0x06:
+            names.append(data[position + 4:position + length].rstrip(b"\0").decode("ascii", "replace"))
+        if kind == 0x04:
+            break
+        position += length
+    return names
+
+
 def read(path, cell_name):
+    names = structure_names(path)
+    if names is not None:
+        repeated = sorted({name for name in names if names.count(name) > 1})
+        print("GDS %s: %d cell definitions, %d unique names" % (path, len(names), len(set(names))))
+        if repeated:
+            fail("%s defines %d cell names more than once: %s" % (path, len(repeated), ", ".join(repeated[:8])))
     layout = db.Layout()
     try:
         layout.read(path)
     except RuntimeError as error:
         fail("%s does not read: %s" % (path, error))
+    cell_names = [cell.name for cell in layout.each_cell()]
+    print("GDS %s read: %d cells, %d unique names" % (path, len(cell_names), len(set(cell_names))))
+    if len(cell_names) != len(set(cell_names)):
+        fail("%s reads with %d cells under %d names" % (path, len(cell_names), len(set(cell_names))))
     tops = layout.top_cells()
     if [cell.name for cell in tops] != [cell_name]:
         fail("%s has top cells %s, expected %s alone" % (path, [cell.name for cell in tops] or "none", cell_name))
@@ -90,9 +121,9 @@ def instances(cell):
     return sorted("%s %s" % (instance.cell.name, instance.dcplx_trans) for instance in cell.each_inst())
 
 
-# The tile inside the top must be the hand-off tile. Cells of the same name
-# from both layouts are merged when the top is streamed, so a shared cell
-# can hold its shapes twice: geometry is compared, not shape counts.
+# The tile inside the top must be the hand-off tile: every cell of the
+# tile's layout in the top with the same geometry and instances, and with
+# each shape once, as many as in the tile's layout.
 differing = []
 doubled = set()
 for index in [tile_top.cell_index()] + list(tile_top.called_cells()):
@@ -115,8 +146,11 @@ for index in [tile_top.cell_index()] + list(tile_top.called_cells()):
 if differing:
     fail("cell %s in %s differs from %s: %s" % (arguments.tile_cell, arguments.top, arguments.tile,
                                                ", ".join(differing[:6])))
-print("GDS %s in %s: same geometry and placements as %s over %d cells; %d of them hold repeated shapes" %
-      (arguments.tile_cell, arguments.top_cell, arguments.tile, 1 + len(list(tile_top.called_cells())), len(doubled)))
+if doubled:
+    fail("%d cells of %s in %s hold more shapes than in %s: %s" % (len(doubled), arguments.tile_cell, arguments.top,
+                                                                   arguments.tile, ", ".join(sorted(doubled)[:6])))
+print("GDS %s in %s: same geometry, shape counts and placements as %s over %d cells" %
+      (arguments.tile_cell, arguments.top_cell, arguments.tile, 1 + len(list(tile_top.called_cells()))))
 
 print("PASS handoff-gds: %s holds %d placements of %s, with the tile's geometry" %
       (arguments.top_cell, len(placements), arguments.tile_cell))
