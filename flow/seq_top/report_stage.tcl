@@ -74,6 +74,57 @@ foreach corner {WC BC} {
 }
 
 # --------------------------------------------------------------------------
+# Slew at the output ports and at the tiles' input pins
+# --------------------------------------------------------------------------
+# The slew of each output port, the worst first, at the slower corner
+proc port_slew {port} {
+  return [expr {max([get_property $port slew_max_rise], [get_property $port slew_max_fall])}]
+}
+set port_slews {}
+foreach port [get_ports -filter "direction == output"] {
+  lappend port_slews [list [get_full_name $port] [port_slew $port]]
+}
+set port_slews [lsort -real -decreasing -index 1 $port_slews]
+out $report [format "%-26s %s" "worst output port slews" \
+               [join [lmap entry [lrange $port_slews 0 9] {format "%s %.1f" {*}$entry}] ", "]]
+
+# The tile's timing view gives each input pin a slew limit, which the
+# top's repair and timing read there: the count in the view, and the
+# check at the data pin with the most slew
+set view_pins 0
+foreach library $::env(REPORT_WC_LIBS) {
+  if {[file tail $library] ne "seq_tile_WC.lib"} continue
+  set handle [open $library]
+  set view_pins [regexp -all {direction : input;\s*max_transition : [0-9.]+;} [read $handle]]
+  close $handle
+}
+set worst_pin ""
+set worst_slew -1
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == seq_tile"] -filter "direction == input"] {
+  if {[get_property $pin lib_pin_name] eq "clk"} continue
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && $slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin $pin
+  }
+}
+set check ""
+if {$worst_pin ne ""} {
+  set check_file "[file rootname $::env(REPORT_FILE)]_tile_pin.txt"
+  report_check_types -max_slew -net [get_nets -of_objects $worst_pin] > $check_file
+  set handle [open $check_file]
+  set text [read $handle]
+  close $handle
+  foreach line [split $text "\n"] {
+    if {[regexp {^u_tile_\d+/\S+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+} $line]} {
+      set check [string trim $line]
+    }
+  }
+}
+out $report [format "%-26s %d input pins of the WC view with max_transition" "tile pin slew limits" $view_pins]
+out $report [format "%-26s %s" "tile pin, most slew" [expr {$check ne "" ? "$check (pin, limit, slew, slack)" : "no limit checked"}]]
+
+# --------------------------------------------------------------------------
 # Cells and spine use
 # --------------------------------------------------------------------------
 set cells     0

@@ -47,7 +47,7 @@ TOP_TILE_VIEWS := $(TILE_ABSTRACT)/seq_tile.lef \
 TOP_SYNTH_INPUTS     := $(TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_ROOT)/constraints/seq_top.func.sdc $(TOP_TILE_VIEWS)
 TOP_FLOORPLAN_INPUTS := $(addprefix $(TOP_FLOW)/,layout.mk plan.tcl outline.tcl macro_place.tcl io.tcl pdn.tcl supply_pins.tcl) \
                         $(addprefix $(TOP_ROOT)/flow/common/,scan_replace.tcl parasitics.tcl)
-TOP_PLACE_INPUTS     := $(TOP_FLOW)/layout.mk $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/long_wires.tcl $(TOP_ROOT)/flow/common/supplies.tcl
+TOP_PLACE_INPUTS     := $(TOP_FLOW)/layout.mk $(TOP_FLOW)/global_place_post.tcl $(TOP_FLOW)/port_place.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/long_wires.tcl $(TOP_ROOT)/flow/common/supplies.tcl
 TOP_CTS_INPUTS       := $(addprefix $(TOP_FLOW)/,clock.mk pre_cts.tcl post_cts.tcl tile_trunk.tcl leaf_split.tcl clock_balance.tcl clock_lib.tcl)
 TOP_ROUTE_INPUTS     := $(addprefix $(TOP_FLOW)/,route.mk grt_balance.tcl clock_balance.tcl clock_lib.tcl)
 TOP_TRIM_INPUTS      := $(addprefix $(TOP_FLOW)/,clock_trim.tcl clock_lib.tcl) $(TOP_ROOT)/flow/common/vt_hold.tcl $(TOP_ROOT)/flow/common/parasitics.tcl \
@@ -82,7 +82,7 @@ $(TOP_STAMPS)/route: $(TOP_STAMPS)/cts FORCE
 # The stream takes the routed tile's layout
 $(TOP_STAMPS)/stream: $(TOP_STAMPS)/trim FORCE
 	@test -f $(TILE_GDS) || { echo "missing tile layout $(TILE_GDS)"; exit 1; }
-	$(call top_stamp,$@,$(TILE_GDS),$(TOP_STAMPS)/trim)
+	$(call top_stamp,$@,$(TILE_GDS) $(TOP_ROOT)/flow/common/gds_unique.py,$(TOP_STAMPS)/trim)
 
 # --------------------------------------------------------------------------
 # Synthesis
@@ -180,8 +180,16 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_4_trim.odb
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
+# The flow's stream merges the kit's cells and the tile's layout by cell
+# name, so that each cell that both hold would take its shapes twice: one
+# copy of each is kept.
+TOP_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/stream $(TOP_RESULTS)/6_final.odb
 	$(TOP_ORFS) do-gds
+	$(TOP_PYTHON) $(TOP_ROOT)/flow/common/gds_unique.py $(TOP_RESULTS)/6_1_merged.gds $@.partial seq_top \
+	    2>&1 | tee $(TOP_LOGS)/6_2_unique.log
+	mv $@.partial $@
 
 # --------------------------------------------------------------------------
 # Stage reports
