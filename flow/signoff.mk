@@ -25,8 +25,9 @@ top-views: final-top
 	cp constraints/seq_top.func.sdc constraints/seq_top.shift.sdc $(TOP_VIEWS_DIR)/
 
 # The hand-off folder gathers the views with the sign-off run's parasitics
-# and reports, so make runs the whole sign-off first.
-all: signoff .WAIT handoff
+# and reports, so make runs the whole sign-off first, and reads the folder
+# back last.
+all: signoff .WAIT handoff .WAIT handoff-readback
 
 # --------------------------------------------------------------------------
 # Sign-off
