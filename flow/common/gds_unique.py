@@ -6,12 +6,11 @@
 # block's own stream into one layout, and a cell that both define (the
 # kit's cells and the via cells that the block also uses) takes the shapes
 # of both under its one name. This step keeps one copy of each shape and
-# instance in every cell below the top, writes the layout again, and
-# fails if any cell name is then defined more than once.
+# instance in every cell below the top and writes the layout again. The
+# hand-off read-back counts the cell definitions of the result.
 #
 # Usage: python gds_unique.py IN.gds OUT.gds TOP
 
-import struct
 import sys
 
 try:
@@ -29,24 +28,6 @@ source, target, top_name = sys.argv[1:]
 def fail(reason):
     print("FAIL gds-unique: %s" % reason)
     sys.exit(1)
-
-
-def structure_names(path):
-    """The name of every structure defined in a GDS stream, in order."""
-    names = []
-    with open(path, "rb") as handle:
-        data = handle.read()
-    position = 0
-    while position + 4 <= len(data):
-        length, kind = struct.unpack(">HB", data[position:position + 3])
-        if length < 4:
-            fail("%s: record of length %d at byte %d" % (path, length, position))
-        if kind == 0x06:
-            names.append(data[position + 4:position + length].rstrip(b"\0").decode("ascii", "replace"))
-        if kind == 0x04:
-            break
-        position += length
-    return names
 
 
 layout = db.Layout(True)
@@ -96,9 +77,5 @@ for cell in layout.each_cell():
     cells_mended += mended
 
 layout.write(target)
-names = structure_names(target)
-if len(names) != len(set(names)):
-    twice = sorted({name for name in names if names.count(name) > 1})
-    fail("%s defines %d cell names more than once: %s" % (target, len(twice), ", ".join(twice[:8])))
-print("gds-unique: %s: %d repeated shapes and %d repeated instances removed from %d cells; "
-      "%d cell definitions, each name once" % (target, removed_shapes, removed_instances, cells_mended, len(names)))
+print("gds-unique: %s: %d repeated shapes and %d repeated instances removed from %d cells" %
+      (target, removed_shapes, removed_instances, cells_mended))
