@@ -2,8 +2,9 @@
 # port_slacks.py : port slacks of the read-back against the sign-off run
 # ==========================================================================
 
-# Both tables list every endpoint's worst path: side, check, whether the
-# endpoint is a port, slack in ns, endpoint and startpoint. The port paths
+# Both tables list every endpoint's worst path in each path group: side,
+# check, whether the endpoint is a port, slack in ns, endpoint and
+# startpoint. The port paths
 # are those that end at an output port or start at an input port. Each
 # port path of the sign-off run must be timed in the read-back with a slack
 # within the tolerance, and the read-back may time no port path that the
@@ -47,10 +48,11 @@ def read(paths, what):
                     value = float(slack) * 1000.0
                 except ValueError:
                     fail("unparsed slack in %s: %s" % (path, line.strip()))
+                # An endpoint that paths of several groups reach is listed
+                # once for each: its slack is the least of them.
                 key = (side, pin)
-                if key in rows and abs(rows[key][1] - value) > 1e-3:
-                    fail("%s lists %s %s twice, with %.3f and %.3f ps" % (what, side, pin, rows[key][1], value))
-                rows[key] = (role, value, is_port == "1", start)
+                if key not in rows or value < rows[key][1]:
+                    rows[key] = (role, value, is_port == "1", start)
     if not rows:
         fail("no endpoint slack in %s" % what)
     return rows, ports
