@@ -27,7 +27,7 @@ set micron [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 if {$port_buffer_master eq "NULL"} {
-  utl::error FLW 60 "port_place: no master BUFx4_ASAP7_75t_R"
+  utl::error FLW 120 "port_place: no master BUFx4_ASAP7_75t_R"
 }
 
 # Output ports whose registers stand at the pin, and the module that holds
@@ -81,7 +81,7 @@ proc port_chain {bterm register_prefix} {
   while {1} {
     set driver [net_driver $net]
     if {$driver eq ""} {
-      utl::error FLW 61 "port_place: net [$net getName] behind $name has no single driver"
+      utl::error FLW 121 "port_place: net [$net getName] behind $name has no single driver"
     }
     set inst [$driver getInst]
     if {[llength $chain] == 0 && ![is_buffer $inst]} {
@@ -93,16 +93,16 @@ proc port_chain {bterm register_prefix} {
     }
     if {[[$inst getMaster] isSequential]} {
       if {![string match "$register_prefix*" [$inst getName]]} {
-        utl::error FLW 62 "port_place: $name is driven by [$inst getName], not by a register of $register_prefix"
+        utl::error FLW 122 "port_place: $name is driven by [$inst getName], not by a register of $register_prefix"
       }
       return $chain
     }
     if {[[$inst getMaster] isBlock] || [llength $chain] > 4} {
-      utl::error FLW 63 "port_place: no register of $register_prefix within four cells of $name"
+      utl::error FLW 123 "port_place: no register of $register_prefix within four cells of $name"
     }
     set net [single_input $inst]
     if {$net eq "NULL"} {
-      utl::error FLW 64 "port_place: [$inst getName] behind $name has no single input"
+      utl::error FLW 124 "port_place: [$inst getName] behind $name has no single input"
     }
   }
 }
@@ -165,8 +165,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 if {$buffers == 0} {
-  utl::error FLW 65 "port_place: no port buffer found"
+  utl::error FLW 125 "port_place: no port buffer found"
 }
-utl::info FLW 66 [format "port_place: %d port buffers at their pins, %d of them with their output register; %d cells moved %.0f um on average" \
+utl::info FLW 126 [format "port_place: %d port buffers at their pins, %d of them with their output register; %d cells moved %.0f um on average" \
                     $buffers $registers $cells [expr {$moved / $cells}]]
-utl::info FLW 67 "port_place: [llength $unbuffered] ports without a buffer of their own: [lrange [lsort -dictionary $unbuffered] 0 11]"
+utl::info FLW 127 "port_place: [llength $unbuffered] ports without a buffer of their own: [lrange [lsort -dictionary $unbuffered] 0 11]"
