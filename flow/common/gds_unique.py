@@ -76,6 +76,9 @@ for cell in layout.each_cell():
     mended = mended or bool(repeated)
     cells_mended += mended
 
-layout.write(target)
+# The output's name may end in anything, so the format is named
+options = db.SaveLayoutOptions()
+options.format = "GDS2"
+layout.write(target, options)
 print("gds-unique: %s: %d repeated shapes and %d repeated instances removed from %d cells" %
       (target, removed_shapes, removed_instances, cells_mended))
