@@ -28,14 +28,15 @@ def fail(reason):
     sys.exit(1)
 
 
-def read(paths, what):
+def read(paths, what, with_ports):
+    """Slack rows, and with_ports the read-back's own rows of port directions."""
     rows = {}
     ports = {}
     for path in paths:
         with open(path) as handle:
             for line in handle:
                 fields = line.rstrip("\n").split("\t")
-                if fields[0] == "port":
+                if fields[0] == "port" and with_ports:
                     if len(fields) != 3:
                         fail("unparsed line in %s: %s" % (path, line.strip()))
                     ports[fields[1]] = fields[2]
@@ -64,8 +65,8 @@ if not tables:
 if not os.path.isfile(arguments.readback):
     fail("no read-back table %s" % arguments.readback)
 
-signoff_rows, _ = read(tables, "the sign-off run")
-readback_rows, ports = read([arguments.readback], "the read-back")
+signoff_rows, _ = read(tables, "the sign-off run", False)
+readback_rows, ports = read([arguments.readback], "the read-back", True)
 if not ports:
     fail("the read-back lists no port")
 inputs = {name for name, direction in ports.items() if direction in ("input", "bidirect")}

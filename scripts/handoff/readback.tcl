@@ -168,7 +168,14 @@ foreach line [split $annotation "\n"] {
     }
     set object [get_pins -quiet $pin]
     if {$object eq ""} {
-        lappend missing $pin
+        # An input port that nothing inside reads has no net to annotate
+        set port [get_ports -quiet $pin]
+        if {$port ne "" && [get_property $port direction] eq "input" &&
+            ![llength [get_pins -quiet -of_objects [get_nets -quiet $pin] -filter "direction == input"]]} {
+            incr unloaded
+        } else {
+            lappend missing $pin
+        }
         continue
     }
     set net [get_nets -quiet -of_objects $object]
