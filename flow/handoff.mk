@@ -232,7 +232,7 @@ handoff-selftest:
 	$(HANDOFF_EXPECT) handoff-gds "differs" $(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/gds_readback.py \
 	    --tile $(HANDOFF_CASES)/tile_small.cif --tile-cell seq_tile \
 	    --top $(HANDOFF_CASES)/top_stale_tile.cif --top-cell seq_top --count 2
-	$(HANDOFF_EXPECT) handoff-gds "hold more shapes" $(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/gds_readback.py \
+	$(HANDOFF_EXPECT) handoff-gds "more often than" $(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/gds_readback.py \
 	    --tile $(HANDOFF_CASES)/tile_small.cif --tile-cell seq_tile \
 	    --top $(HANDOFF_CASES)/top_doubled_tile.cif --top-cell seq_top --count 2
 	@mkdir -p $(HANDOFF_SELFTEST)

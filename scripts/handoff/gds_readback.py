@@ -3,6 +3,7 @@
 # ==========================================================================
 
 import argparse
+import collections
 import struct
 import sys
 import xml.etree.ElementTree as tree
@@ -122,8 +123,13 @@ def instances(cell):
 
 
 # The tile inside the top must be the hand-off tile: every cell of the
-# tile's layout in the top with the same geometry and instances, and with
-# each shape once, as many as in the tile's layout.
+# tile's layout in the top with the same geometry and instances, and no
+# shape in it more often than in the tile's layout. (The kit's own layouts
+# of some cells hold a shape twice; the top's stream may keep one.)
+def shape_counts(shapes):
+    return collections.Counter(str(shape) for shape in shapes.each())
+
+
 differing = []
 doubled = set()
 for index in [tile_top.cell_index()] + list(tile_top.called_cells()):
@@ -141,15 +147,17 @@ for index in [tile_top.cell_index()] + list(tile_top.called_cells()):
         theirs = db.Region(other.shapes(found)) if found is not None else db.Region()
         if not (mine ^ theirs).is_empty():
             differing.append("%s on %s" % (cell.name, info))
-        elif mine.count() != theirs.count():
-            doubled.add(cell.name)
+        elif found is not None:
+            allowed = shape_counts(cell.shapes(layer))
+            if any(count > allowed[key] for key, count in shape_counts(other.shapes(found)).items()):
+                doubled.add(cell.name)
 if differing:
     fail("cell %s in %s differs from %s: %s" % (arguments.tile_cell, arguments.top, arguments.tile,
                                                ", ".join(differing[:6])))
 if doubled:
-    fail("%d cells of %s in %s hold more shapes than in %s: %s" % (len(doubled), arguments.tile_cell, arguments.top,
-                                                                   arguments.tile, ", ".join(sorted(doubled)[:6])))
-print("GDS %s in %s: same geometry, shape counts and placements as %s over %d cells" %
+    fail("%d cells of %s in %s hold a shape more often than in %s: %s" % (len(doubled), arguments.tile_cell, arguments.top,
+                                                                          arguments.tile, ", ".join(sorted(doubled)[:6])))
+print("GDS %s in %s: same geometry and placements as %s over %d cells, no shape more often" %
       (arguments.tile_cell, arguments.top_cell, arguments.tile, 1 + len(list(tile_top.called_cells()))))
 
 print("PASS handoff-gds: %s holds %d placements of %s, with the tile's geometry" %
