@@ -22,8 +22,10 @@ Figures below name the run that gave them. The tile and the top built
 with the flow of ``b9b2c8f`` each passed a whole sign-off run
 (``SIGNOFF PASS``) with power and drop over the power-virus window; the
 tile and top of ``f30b6b4`` and ``c9bdc53`` had passed theirs on the whole
-workload run. Where a figure names the older runs, it has not been taken
-again. Figures of the top rest on the SRAM's typical-only view and are
+workload run. The clean run of Release 1.1 (commit ``b0d8d96``) rebuilt
+both levels with the top's ports at their pins; its tile equals that of
+``b9b2c8f``, and the figures of the top that it took again name it. Where
+a figure names the older runs, it has not been taken again. Figures of the top rest on the SRAM's typical-only view and are
 estimates (section 9).
 
 2. Tile abstract
@@ -149,9 +151,9 @@ Scope                              Measured               Limit          Run
 =================================  =====================  =============  ======================================
 within a tile, tile sign-off       30.2 ps                80 ps          tile sign-off (``f30b6b4``)
 within a tile, flat                29.3 ps SS, 31.9 FF    80 ps          own-skew on both sign-off runs
-``clk`` chip-wide, flat            80.9 ps SS, 84.6 FF    100 ps         own-skew on both sign-off runs
-``host_clk`` chip-wide, flat       33.1 ps SS, 38.4 FF    100 ps         own-skew on both sign-off runs
-top port registers, ``clk``        34.4 ps at SS          58.8 ps        top sign-off (``c9bdc53``)
+``clk`` chip-wide, flat            62.2 ps SS, 69.2 FF    100 ps         own-skew, clean run of ``b0d8d96``
+``host_clk`` chip-wide, flat       24.1 ps SS, 19.6 FF    100 ps         own-skew, clean run of ``b0d8d96``
+top port registers, ``clk``        30.7 ps at SS          58.8 ps        top sign-off, clean run of ``b0d8d96``
 =================================  =====================  =============  ======================================
 
 In ``shift`` mode ``scan_en`` is 1. The tile has 4 scan chains on
@@ -387,9 +389,18 @@ File                                 Contents
 The hand-off stops, and copies nothing, when an input is missing or
 empty, or when a view is not the one that its level's sign-off run read.
 The kit has one set of extraction rules, so the three SPEF files of a
-level are identical. ``make handoff-readback`` reads the folder back in a
-fresh OpenROAD session for each corner and mode, with the top's netlist
-linked on the tile's LEF and Liberty, and reads both layouts in KLayout.
+level are identical. ``make handoff-readback`` reads each level back in a
+fresh OpenROAD session for each corner and mode, from the folder and the
+kit alone: the netlist, the parasitics and the generated constraints of
+that mode and corner, with the top's netlist linked on the tile's LEF and
+Liberty. Every port path's slack must equal the sign-off run's within
+0.5 ps. The kit's clock-gate cells carry an arc condition that stops the
+clock where a mode holds the test enable at 1; the read-back, like
+sign-off, reads a run-time copy of the kit's Liberty without it, which an
+integrator timing the shift mode needs too. It also reads both layouts in
+KLayout, counts each stream's cell definitions against its unique names,
+and requires the tile inside the top to hold no shape more often than the
+tile's own layout.
 Its results are kept in the run record "Run record: hand-off folder and
 read-back".
 
@@ -408,8 +419,8 @@ abstract, and are therefore estimates.
   is their typical view plus the 3 mW each that sign-off adds.
 * Timing of the top across the tile boundary, which uses the tile's
   Liberty view. Flat timing with both netlists and parasitics reads func
-  setup +12.3 ps at SS and hold +2.8 ps at FF, with shift met (own-flat on
-  both sign-off runs).
+  setup +12.2 ps at SS and hold +5.5 ps at SS and +8.4 ps at FF, with
+  shift met (own-flat in the clean run of Release 1.1, commit b0d8d96).
 
 9.2 Limits of the tile abstract
 -------------------------------

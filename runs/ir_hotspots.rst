@@ -119,6 +119,17 @@ the virus power, 2.36% at 1.25 times it, against 2.4% and 3%. The maps of
 both rails of both levels are ``ir_*.png`` beside this record, described
 in ``ir_maps.txt``.
 
+4.1 Release 1.1
+---------------
+
+In the clean run of Release 1.1 (commit b0d8d96) the tile is unchanged
+and the top's port buffers and output registers stand at the die's edges.
+The top drew 127.99 mW (own cells 4.00 mW) and dropped 1.545% on ``VDD``
+at ``u_tile_3`` (348.02, 173.23) and 1.504% on ``VSS`` at ``u_tile_4``
+(47.34, 38.71), the same places as above; the summed drop is 0.349% +
+1.545% = 1.89% at the virus power and 2.37% at 1.25 times it. The maps
+``ir_seq_top_*.png`` and ``ir_maps.txt`` are those of this run.
+
 5. Hot-spot fixes
 =================
 

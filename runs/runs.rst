@@ -38,6 +38,9 @@ tile, scan hold 12 ps  b9b2c8f  sign-off    +12.2  0        +8.4   0         pas
 top, routed repair     b9b2c8f  sign-off    +39.4  0        +7.0   0         pass  977.4      top_route.rst
 tile, clean run        8d91765  sign-off    +12.2  0        +8.4   0         pass  4578.4     signoff_run.rst
 top, clean run         8d91765  sign-off    +39.4  0        +7.0   0         pass  977.4      signoff_run.rst
+top, ports at pins     2678916  sign-off    +40.2  0        +12.0  0         pass  990.5      release_1_1.rst
+tile, clean run 1.1    b0d8d96  sign-off    +12.2  0        +8.4   0         pass  4578.4     release_1_1.rst
+top, clean run 1.1     b0d8d96  sign-off    +40.2  0        +12.0  0         pass  990.5      release_1_1.rst
 =====================  =======  ==========  =====  =======  =====  ========  ====  =========  ==============================
 
 Release 1.0 takes the tile and top of the flow of b9b2c8f (the last two
@@ -49,6 +52,12 @@ The last two rows are the clean run of ``make signoff`` from an empty
 build at commit 8d91765, which built both levels from the RTL in one run
 and signs the design off (``signoff_run.rst``). It reproduced the two
 rows before them figure for figure.
+
+Release 1.1 takes the tile and top of the clean run of b0d8d96 (the last
+two rows), on whose databases ``signoff run --release`` passed at both
+levels (``release_1_1.rst`` section 6). The row before them is the
+development build of the top with its ports at their pins; its hold at SS,
++5.5 ps, is the top's worst hold, and so it is in the clean run.
 
 The tiles' hold figures at placement are taken with ideal clocks before the
 clock tree. The trial top's timing is that of its global route, on a tile

@@ -19,16 +19,16 @@ seq_top,bench_cycles_per_event,2
 seq_top,bench_feedback_cycles,13
 seq_top,bench_virus_end_ns,76494.7
 seq_top,bench_virus_start_ns,74058
-seq_top,cell_area_um2,977.385
+seq_top,cell_area_um2,990.536
 seq_top,core_area_um2,83901.5
 seq_top,die_area_um2,83901.5
 seq_top,excepted_endpoints,228
 seq_top,exceptions,15
-seq_top,hold_slack_ns,0.006967
+seq_top,hold_slack_ns,0.005543
 seq_top,max_delays_ns,19.176
 seq_top,period_ns,1.176
-seq_top,power_mw,128.325
-seq_top,setup_slack_ns,0.039394
+seq_top,power_mw,127.99
+seq_top,setup_slack_ns,0.040175
 seq_top,synth_cells,4792
 seq_top,timed_endpoints,6100
-seq_top,wire_length_um,288495
+seq_top,wire_length_um,288514

@@ -191,7 +191,7 @@ if {[llength $missing] || ![regexp {Found 0 partially unannotated drivers} $anno
 }
 puts "READBACK parasitics [file tail $::env(READBACK_SPEF)]: every loaded driver annotated, $unloaded drivers without a load"
 
-# The generated constraints alone: no helper is sourced and nothing is set
+# The generated constraints alone: no other script is sourced and nothing is set
 # around them.
 if {[catch {read_sdc $::env(READBACK_SDC)} message]} {
     fail_run "read_sdc [file tail $::env(READBACK_SDC)]: $message"

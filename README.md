@@ -11,53 +11,56 @@ timeline reaches their stamp.
 
 ![Routed top, 396 x 212 um: eight tiles in two rows, SRAM pairs and the top's logic in the spine](runs/seq_top_routed.png)
 
-The design is signed off. One run of `make signoff` from a clean clone of
-commit 8d91765 with an empty `build/` built both levels from the RTL and
-gave SIGNOFF PASS at both: the tile with 28 checks (setup +12.2 ps at SS,
-hold +8.4 ps at FF, 0.35% of drop) and the top, on that tile, with 30
-(setup +39.4 ps, hold +7.0 ps met by the flow, 1.54% of drop), with power
-and static IR drop taken under the power-virus window. The project's own
-checks passed in the same run. Its record is `runs/signoff_run.rst`. Later
-commits change only the abstract that CI's goals read, and records. The
-top's figures rest on the SRAM's typical-only view and are estimates.
-Nothing is pending in `signoff/pending`; open weaknesses are listed under
-known gaps.
+The design is signed off, as Release 1.1. One run of `make signoff` from
+a clean clone of commit b0d8d96 with an empty `build/` built both levels
+from the RTL and gave SIGNOFF PASS at both: the tile with 27 checks
+(setup +12.2 ps at SS, hold +8.4 ps at FF, 0.35% of drop) and the top, on
+that tile, with 30 (setup +40.2 ps, hold +5.5 ps, 1.54% of drop), with
+power and static IR drop taken under the power-virus window. The
+project's own checks passed in the same run, and `signoff run --release`
+then passed at both levels on that run's databases. The hand-off folder
+of the run reads back with its generated constraints alone and one copy
+of each cell. The record is `runs/release_1_1.rst` section 6. The top's
+figures rest on the SRAM's typical-only view and are estimates. Nothing
+is pending in `signoff/pending`; open weaknesses are listed under known
+gaps.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure of
-the clean sign-off run (`runs/signoff_run.rst`), or of the run and commit
+the clean sign-off run of Release 1.1 (`runs/release_1_1.rst` section 6), or of the run and commit
 named where that run does not measure it. Power and IR drop
 are taken over the power-virus window of the bench's `workload` run.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock at SS, tile | 1.176 ns, setup slack >= 0 | +12.2 ps | tile sign-off (clean run, 8d91765) |
-| Core clock at SS, top | 1.176 ns, setup slack >= 0 | +39.4 ps (estimate) | top sign-off (clean run, 8d91765) |
-| Hold at FF | >= 0 | tile +8.4 ps; top +7.0 ps (estimate) | tile and top sign-off (clean run, 8d91765) |
-| Throughput | <= 2.0 cycles per event | 2.0 | bench `workload` in both sign-off runs (clean run, 8d91765) |
-| Feedback latency | <= 14 cycles | 13 | bench `feedback`, own-feedback on the top sign-off (clean run, 8d91765) |
-| Skew, tile | <= 80 ps | 24.7 ps at SS, 22.2 ps at FF; 28.0 ps flat | tile final report, own-skew (clean run, 8d91765) |
-| Skew, chip-wide | <= 100 ps | 90.6 ps flat with extracted parasitics; host_clk 23.0 ps (estimate) | own-skew on both sign-off runs (clean run, 8d91765) |
-| Flat timing across the hierarchy | setup and hold >= 0 | func setup +12.2 ps at SS, hold +7.0 ps at FF; shift met (estimate) | own-flat on both sign-off runs (clean run, 8d91765) |
-| Static IR drop | 3% at 1.25 x power-virus power | 2.36% (tile 0.35% + top 1.54% = 1.89% at the virus power) (estimate) | own-ir-sum on both sign-off runs (clean run, 8d91765) |
-| Static IR drop, shares | tile 0.5%, top 1.9% | tile 0.349%, top 1.539% (estimate) | tile and top sign-off (clean run, 8d91765) |
-| Power under the virus | none | tile 10.07 mW; top 128.3 mW (estimate) | tile and top sign-off (clean run, 8d91765) |
-| SLVT share | <= 28% of cells | tile 22.3% (6,776 of 30,322); top 1 cell | own-slvt on the final databases (clean run, 8d91765) |
-| Tile outline | about 1.25:1 at 60%, at most 7,400 um2 | 95.7 x 77.2 um (1.24:1, 7,389 um2), 60.0% at the floorplan, 65.2% routed | own-util (clean run, 8d91765) |
-| Top outline | at most 84,000 um2 | 396.4 x 211.7 um (83,901 um2) | top sign-off (clean run, 8d91765) |
+| Core clock at SS, tile | 1.176 ns, setup slack >= 0 | +12.2 ps | tile sign-off (clean run, b0d8d96) |
+| Core clock at SS, top | 1.176 ns, setup slack >= 0 | +40.2 ps (estimate) | top sign-off (clean run, b0d8d96) |
+| Hold at FF | >= 0 | tile +8.4 ps; top +12.0 ps at FF, +5.5 ps at SS (estimate) | tile and top sign-off (clean run, b0d8d96) |
+| Throughput | <= 2.0 cycles per event | 2.0 | bench `workload` in both sign-off runs (clean run, b0d8d96) |
+| Feedback latency | <= 14 cycles | 13 | bench `feedback`, own-feedback on the top sign-off (clean run, b0d8d96) |
+| Skew, tile | <= 80 ps | 24.7 ps at SS, 22.2 ps at FF; 28.0 ps flat | tile final report, own-skew (clean run, b0d8d96) |
+| Skew, chip-wide | <= 100 ps | 69.2 ps flat with extracted parasitics; host_clk 24.1 ps (estimate) | own-skew on both sign-off runs (clean run, b0d8d96) |
+| Flat timing across the hierarchy | setup and hold >= 0 | func setup +12.2 ps at SS, hold +5.5 ps at SS and +8.4 ps at FF; shift met (estimate) | own-flat on both sign-off runs (clean run, b0d8d96) |
+| Static IR drop | 3% at 1.25 x power-virus power | 2.37% (tile 0.35% + top 1.54% = 1.89% at the virus power) (estimate) | own-ir-sum on both sign-off runs (clean run, b0d8d96) |
+| Static IR drop, shares | tile 0.5%, top 1.9% | tile 0.349%, top 1.545% (estimate) | tile and top sign-off (clean run, b0d8d96) |
+| Power under the virus | none | tile 10.07 mW; top 128.0 mW (estimate) | tile and top sign-off (clean run, b0d8d96) |
+| Slew, every pin | 320 ps (Liberty and constraints) | top 294.6 ps at SS at worst (`u_decode/_1776_/B`), top ports 58.0 ps at worst (was 313.4 ps) (estimate); tile 283.3 ps at SS | top sign-off, top final report (clean run, b0d8d96) |
+| SLVT share | <= 28% of cells | tile 22.3% (6,776 of 30,322); top none | own-slvt on the final databases (clean run, b0d8d96) |
+| Tile outline | about 1.25:1 at 60%, at most 7,400 um2 | 95.7 x 77.2 um (1.24:1, 7,389 um2), 60.0% at the floorplan, 65.2% routed | own-util (clean run, b0d8d96) |
+| Top outline | at most 84,000 um2 | 396.4 x 211.7 um (83,901 um2) | top sign-off (clean run, b0d8d96) |
 | Channels between tiles | <= 12 um | 4.536 um | top floorplan (6a031b5) |
-| Tile cells | 29,000 planned | 29,217 at synthesis (queue depth 20), 27,968 placed, 30,322 routed | tile synthesis and databases (clean run, 8d91765) |
-| Top cells of its own | 16,000 planned | 4,792 at synthesis, 6,071 placed, 8,429 routed | top synthesis and databases (clean run, 8d91765) |
-| Chip cells as placed | about 248,000 | 229,815 placed (241,605 with taps), 251,005 routed | tile and top databases (clean run, 8d91765) |
-| Scan chains | every chain shifts | tile 4 x 1,290 flops; top 8 chains of 41,853 flops in all, also from every flop unknown | own-scan, own-scan4 on the final databases (clean run, 8d91765) |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | tile and top sign-off (clean run, 8d91765) |
-| Mutants caught | 26 of 30 and 14 of 20 per level | tile 30 and 20, top 29 and 20 | tile and top sign-off (clean run, 8d91765) |
+| Tile cells | 29,000 planned | 29,217 at synthesis (queue depth 20), 27,968 placed, 30,322 routed | tile synthesis and databases (clean run, b0d8d96) |
+| Top cells of its own | 16,000 planned | 4,792 at synthesis, 6,197 placed, 8,439 routed | top synthesis and databases (clean run, b0d8d96) |
+| Chip cells as placed | about 248,000 | 229,941 placed (241,731 with taps), 251,015 routed | tile and top databases (clean run, b0d8d96) |
+| Scan chains | every chain shifts | tile 4 x 1,290 flops; top 8 chains of 41,853 flops in all, also from every flop unknown | own-scan, own-scan4 on the final databases (clean run, b0d8d96) |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | tile and top sign-off (clean run, b0d8d96) |
+| Mutants caught | 26 of 30 and 14 of 20 per level | tile 30 and 20, top 29 and 20 | tile and top sign-off (clean run, b0d8d96) |
 
 Under the power-virus window the tile draws 10.07 mW (clock 2.18, sequential
 2.57, combinational 5.44 mW on the layout of f30b6b4), against 3.50 mW
-over the whole workload run. The top draws 128.3 mW: eight tiles at
-80.5 mW, eight SRAMs at 43.5 mW and its own cells at 4.3 mW. Each SRAM
+over the whole workload run. The top draws 128.0 mW: eight tiles at
+80.5 mW, eight SRAMs at 43.5 mW and its own cells at 4.0 mW. Each SRAM
 counts as its typical-only Liberty's 2.43 mW plus the specification's
 3 mW, which sign-off adds to the view's power, so the SRAM figure is
 conservative. The top's own logic (host bridge and decode, memory BIST,
@@ -67,17 +70,33 @@ came to 4,792 cells at synthesis against the 16,000 planned. See
 `runs/tile_route.rst` section 10 and `runs/top_route.rst` sections 17 and
 18 for the builds.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit that adds this section. Its layouts are those of
-the flow of commit b9b2c8f, and `signoff run --release` passed at both
-levels on them: the tile with SIGNOFF PASS (29 checks, at a9a6b66) and the
-top with SIGNOFF PASS (31 checks, at 8418a48), each comparing its figures
-with `runs/signoff.csv`. Later commits before the release change records
-and the label of an own check only. The clean run of `make signoff` at
-commit 8d91765 later rebuilt both levels from an empty build and
-reproduced the release's figures; `signoff run --release` has not been
-run on that commit.
+Release 1.1 is commit b0d8d96: the clean run of `make signoff` named above
+built and signed off both levels at that commit, and `signoff run
+--release` passed at both on the databases of that run. Later commits
+change the hand-off's layout check and records only
+(`runs/release_1_1.rst` section 6). What changed from Release 1.0, whose
+RTL it keeps:
+
+- The top's port buffers stand at their pins, and the codeword and host
+  read registers in a row behind them; each output port buffer is a
+  `BUFx4_ASAP7_75t_R`. The worst slew at a top port fell from 313.4 ps
+  (98% of the limit) to 58.0 ps (`runs/release_1_1.rst` section 1). The
+  trim's late slew pass swaps nothing on the new top.
+- The tile's timing view gives each input pin a slew limit and each
+  output pin a capacitance limit, which the top's repair and timing read
+  at the tile's pins (section 2).
+- The hand-off carries, for each level, mode and corner, generated
+  constraints with the port budgets' reference registers written out, which
+  read in a plain OpenROAD session; `make handoff-readback` reads them back
+  with the hand-off folder and the kit alone and finds the port slacks
+  equal to sign-off's at every corner (section 3).
+- The top's layout holds each shape of the kit's cells once, where it held
+  those of 182 cells twice (section 4).
+
+Release 1.0 took the layouts of the flow of commit b9b2c8f, on which
+`signoff run --release` passed at a9a6b66 (tile) and 8418a48 (top).
 
 ## RTL freeze
 
@@ -108,15 +127,17 @@ its commit message and in runs/.
 
 The following stand open:
 
-- The whole `make signoff` from an empty build took 4 h 56 min at its
-  pinned thread counts (`runs/signoff_run.rst` section 2) and misses the
-  aim of 4 hours. The tile's detailed routing takes 1 h 57 min of it on
-  14 threads, in passes that rip up every worker on M2 pin access and M3
-  spacing (`runs/tile_route.rst` section 10); cutting 3,246 hold buffers
-  from the tile did not shorten it, and the top's build and sign-off
-  cannot start before the tile's views exist.
-- The margins are thin in two places: the top's worst slew is 313.4 ps
-  against 320 ps at SS, and the tile's hold 8.4 ps at FF.
+- Run time: the whole `make signoff` of Release 1.1 from an empty build
+  took 2 h 11 min (`runs/release_1_1.rst` section 6), with other runs beside
+  it, within the aim of 4 hours; the same tile took 4 h 56 min for the run
+  of 8d91765 on an earlier machine, its detailed routing 1 h 57 min against
+  49 min now, so the figure follows the machine. The release runs took 22
+  min more for the top. The top's build and sign-off cannot start before
+  the tile's views exist.
+- The margins are thin in three places: the top's hold is 5.5 ps at SS
+  (12.0 ps at FF), the tile's hold 8.4 ps at FF, and the top's worst slew
+  at an inner pin (`u_decode/_1776_/B`) 294.6 ps against 320 ps at SS, 8%
+  in reserve, where the top's record aims at 20%; its ports keep 82%.
 - The virus loop has 4 cycles without a push in each pass of 28 (2.33
   cycles per event rather than 2), and a core that loses a single cycle
   and regains it between the bench's samples would not be seen. That the
@@ -132,14 +153,14 @@ The following stand open:
   wires that it reads; a repair that needs new wires on a routed database
   does not route yet.
 - The tile's timing view gives its input pins scalar setup and hold values
-  and no slew limit, so the top's own timing cannot see slew at a tile pin;
-  the top constrains slew on the whole design and flat timing checks the
-  paths across the boundary.
-- The SDC of both levels sources the sign-off tool's `sdc.tcl` for the
-  mean clock arrival of the port budgets, so an integrator needs that file
-  to read them (`doc/integration.rst` section 9).
-- The top's GDS holds the kit's cells twice, once from each level's
-  stream, with equal shapes.
+  with no dependence on slew; flat timing checks the paths across the
+  boundary. Its pins now carry slew and capacitance limits.
+- The project's SDC of both levels still sources the sign-off tool's
+  `sdc.tcl`; the hand-off's generated constraints, one file a level, mode
+  and corner, read without it (`doc/integration.rst` section 4).
+- The top's stream step keeps one copy of each shape in every cell, which
+  also drops a few shapes that the kit's own layouts of 28 cells hold
+  twice; DRC and LVS pass on the result.
 - The tile benches of `own-halt-idle` and `own-late-saturation` run on the
   RTL only, and grant every fetch slot.
 - Mutant survivor `host_bridge.sv:74` (`~forwarded` stuck at 1) is
@@ -163,9 +184,9 @@ table.
 
 | Target | Result |
 |---|---|
-| `make` | `make signoff`, then the hand-off folder `build/handoff` |
-| `make signoff` | both levels built, the whole sign-off of the tile, then the top, the project's own checks and the IR maps; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`; with `-j2` the tile's sign-off runs beside the top's build (about 5 hours from an empty build) |
-| `make handoff`, `make handoff-readback` | the hand-off folder, and its views read back as an integrator would |
+| `make` | `make signoff`, then the hand-off folder `build/handoff` and its read-back |
+| `make signoff` | both levels built, the whole sign-off of the tile, then the top, the project's own checks and the IR maps; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`; with `-j2` the tile's sign-off runs beside the top's build (2 h 11 min from an empty build in the run of Release 1.1) |
+| `make handoff`, `make handoff-readback` | the hand-off folder with generated constraints for each level, mode and corner; its netlists, parasitics and generated constraints read back alone as an integrator would, with port slacks compared with sign-off's, and both layouts read in KLayout |
 | `make place-tile`, `make place-top` | each level through placement |
 | `make final-tile`, `make final-top` | each level routed, filled and streamed to GDS |
 | `make tile-views`, `make top-views` | LEF, Liberty per corner, netlist, SPEF, GDS and SDC |
