@@ -75,7 +75,7 @@ came to 4,792 cells at synthesis against the 16,000 planned. See
 Release 1.1 is commit b0d8d96: the clean run of `make signoff` named above
 built and signed off both levels at that commit, and `signoff run
 --release` passed at both on the databases of that run. Later commits
-change the hand-off's layout check and records only
+change the hand-off's layout check, a comment of its read-back and records
 (`runs/release_1_1.rst` section 6). What changed from Release 1.0, whose
 RTL it keeps:
 
