@@ -56,10 +56,13 @@ synth-tile-eco: $(TILE_ECO_RESULTS)/1_synth.odb
 # Tile: the patch on the routed database
 # --------------------------------------------------------------------------
 
-# The read data bits 15:0 take the new read multiplexer; the new registers
-# are found by name. Each new flop joins a chain at least 5% of its length
-# from either end.
-TILE_PATCH_NETLIST = PATCH_CHANGED="u_regs/reg_rdata[15:0]" PATCH_NEAR=u_regs/ PATCH_SCAN_CHAINS=4 PATCH_CHAIN_MARGIN=0.05
+# The read data bits 15:0 keep the old read multiplexer, which returns zero
+# at 0x09 and 0x0A, and take the counters' bits on top of it in a read
+# of those addresses; the new registers are found by name. Each new flop
+# joins a chain at least 5% of its length from either end.
+TILE_PATCH_NETLIST = PATCH_CHANGED="u_regs/reg_rdata[15:0]" PATCH_NEAR=u_regs/ PATCH_SCAN_CHAINS=4 PATCH_CHAIN_MARGIN=0.05 \
+                     PATCH_READ_DELTA="0x09:u_regs/stall_count[15:0] 0x0A:u_regs/stall_count[31:16]" \
+                     PATCH_READ_ENABLE="reset_n_q u_regs/access !u_regs/write_q" PATCH_READ_ADDRESS="u_regs/address_q[7:0]"
 
 # Four free sites on either side of each new cell, and hold aimed 20 ps
 # above the limit, as the build's repair after the tree

@@ -59,11 +59,12 @@ build = "make eco-source"
 fails = "bench:run/test=queue"
 
 # ECO targets: no start cell moves, and the patch adds no more than its
-# copied cones and their repair
+# synthesized size and its repair (230 cells from the patched netlist, and
+# 32 slew and hold buffers, in the development build)
 [[goal]]
 figure = "cells_moved"
 max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 600
+max    = 300

@@ -37,10 +37,17 @@ lines = [
     "except = [",
 ]
 lines += [f'  "{name}",' for name in sorted(removed)]
+# The reason names the kinds of cell that the patch removed: the hold
+# buffers of split scan hops (the flow names them holdN), and gates of old
+# cones that lost their loads.
+kinds = []
+if any(re.match(r"^hold\d+$", name) for name in removed):
+    kinds.append("the hold buffers of the scan hops that the new flops split, which then drive nothing")
+if any(not re.match(r"^hold\d+$", name) for name in removed):
+    kinds.append("gates of the changed registers' old cones, swept once they drive nothing")
 lines += [
     "]",
-    'reason = "the old read multiplexer of reg_rdata[15:0] and its repair buffers, swept once the new read '
-    'multiplexer drives those flops, and the hold buffers of the scan hops that the new flops split"',
+    f'reason = "cells that the patch removes: {"; ".join(kinds)}"',
     "",
 ]
 with open(arguments.out, "w") as file:

@@ -22,6 +22,16 @@ CHAIN_MARGIN = float(os.environ["PATCH_CHAIN_MARGIN"])
 CHANGED_BUS, CHANGED_HIGH, CHANGED_LOW = re.match(r"^(.+)\[(\d+):(\d+)\]$", os.environ["PATCH_CHANGED"]).groups()
 CHANGED = {f"{CHANGED_BUS}[{bit}]" for bit in range(int(CHANGED_LOW), int(CHANGED_HIGH) + 1)}
 
+# With a read delta, the changed registers keep their old data input and take
+# the new registers' bits on top of it: each term names a read address and
+# the register bits that it returns, the enable names the registers whose
+# values (or, with "!", complements) every read term needs, and the address
+# register is compared with each term's address. This holds where the old
+# read multiplexer returns zero at the terms' addresses; equiv proves it.
+READ_DELTA = os.environ.get("PATCH_READ_DELTA", "").split()
+READ_ENABLE = os.environ.get("PATCH_READ_ENABLE", "").split()
+READ_ADDRESS = os.environ.get("PATCH_READ_ADDRESS", "")
+
 report_lines = []
 
 
@@ -194,7 +204,8 @@ if not new_registers and not changed_registers:
 
 gates = {}
 boundary = {}
-for inst in new_registers + changed_registers:
+# The changed registers' cones are copied unless a read delta serves them.
+for inst in new_registers + ([] if READ_DELTA else changed_registers):
     cone(register_data_pin(inst).getNet(), gates, boundary)
 note(f"PATCH cone: {len(gates)} gates, {len(boundary)} boundary nets")
 
@@ -277,12 +288,134 @@ for inst in new_registers:
     copy.findITerm("QN").connect(mapped(inst.findITerm("QN").getNet()) if inst.findITerm("QN").getNet() is not None else new_net())
 
 loose = []
-for inst in changed_registers:
-    target = base.findInst(inst.getName())
-    pin = target.findITerm("D")
-    loose.append(touch(pin.getNet()))
-    pin.disconnect()
-    pin.connect(mapped(register_data_pin(inst).getNet()))
+if not READ_DELTA:
+    for inst in changed_registers:
+        target = base.findInst(inst.getName())
+        pin = target.findITerm("D")
+        loose.append(touch(pin.getNet()))
+        pin.disconnect()
+        pin.connect(mapped(register_data_pin(inst).getNet()))
+
+# --------------------------------------------------------------------------
+# Read delta on the old read multiplexer
+# --------------------------------------------------------------------------
+
+def register_key(name):
+    return name.replace("\\", "").split("$")[0]
+
+
+def bus_bits(text):
+    """Register names of a bus range such as u_regs/count[31:16], low bit first."""
+    match = re.match(r"^(.+)\[(\d+):(\d+)\]$", text)
+    if match is None:
+        fail(f"bus range {text} is not of the form NAME[HIGH:LOW]")
+    bus, high, low = match.groups()
+    return [f"{bus}[{bit}]" for bit in range(int(low), int(high) + 1)]
+
+
+registers_by_key = {}
+for inst in base.getInsts():
+    if is_register(inst):
+        registers_by_key[register_key(inst.getName())] = inst
+
+
+def complement_of(key):
+    """The QN net of a register, which carries the complement of its value."""
+    inst = registers_by_key.get(key)
+    if inst is None:
+        fail(f"read delta names register {key}, which the patched tile lacks")
+    net = inst.findITerm("QN").getNet()
+    if net is None:
+        net = new_net()
+        inst.findITerm("QN").connect(net)
+    return touch(net)
+
+
+delta_cells = []
+
+
+def delta_gate(master, inputs):
+    """A read-delta gate on the input nets given, in pin order; its output net."""
+    inst = odb.dbInst.create(base, find_master(master), f"eco_read_{len(delta_cells) + 1}")
+    delta_cells.append(inst)
+    added.append(inst)
+    pins = [mterm.getName() for mterm in inst.getMaster().getMTerms()
+            if mterm.getSigType() == "SIGNAL" and mterm.getIoType() == "INPUT"]
+    pins.sort()
+    if len(pins) != len(inputs):
+        fail(f"{master} has {len(pins)} inputs, the read delta gives it {len(inputs)}")
+    for pin, net in zip(pins, inputs):
+        inst.findITerm(pin).connect(touch(net))
+    output = new_net()
+    inst.findITerm("Y").connect(output)
+    return output
+
+
+def and_all(nets):
+    """The AND of nets, as a tree of AND3 and AND2."""
+    while len(nets) > 1:
+        group, nets = nets[:3], nets[3:]
+        nets.append(delta_gate("AND3x1_ASAP7_75t_R" if len(group) == 3 else "AND2x2_ASAP7_75t_R", group))
+    return nets[0]
+
+
+def true_of(complements):
+    """Nets whose AND is the AND of the values whose complements are given."""
+    result = []
+    for start in range(0, len(complements), 3):
+        group = complements[start:start + 3]
+        result.append(delta_gate({1: "INVx1_ASAP7_75t_R", 2: "NOR2x1_ASAP7_75t_R", 3: "NOR3x1_ASAP7_75t_R"}[len(group)], group))
+    return result
+
+
+def factor(literals):
+    """Nets whose AND is the AND of the literals (register key, wanted value)."""
+    direct = [complement_of(key) for key, value in literals if not value]
+    inverted = [complement_of(key) for key, value in literals if value]
+    return direct + true_of(inverted)
+
+
+if READ_DELTA:
+    if not READ_ADDRESS or not READ_ENABLE:
+        fail("a read delta needs PATCH_READ_ADDRESS and PATCH_READ_ENABLE")
+    address_bits = bus_bits(READ_ADDRESS)
+    enable = [(name.lstrip("!"), not name.startswith("!")) for name in READ_ENABLE]
+    terms = []
+    for term in READ_DELTA:
+        address, bits = term.split(":", 1)
+        literals = enable + [(key, bool(int(address, 0) >> index & 1)) for index, key in enumerate(address_bits)]
+        terms.append((int(address, 0), literals, bus_bits(bits)))
+    if len(terms) > 2:
+        fail("a read delta takes one or two terms")
+    targets = sorted(changed_registers, key=lambda inst: int(re.search(r"\[(\d+)\]", register_key(inst.getName())).group(1)))
+    if any(len(bits) != len(targets) for _, _, bits in terms):
+        fail(f"each read term must give one bit for each of the {len(targets)} changed registers")
+    # The literals that all terms share are decoded once; each term's select
+    # comes out low-active, for the OAI22 of each bit.
+    common = [literal for literal in terms[0][1] if all(literal in literals for _, literals, _ in terms)]
+    shared = and_all(factor(common))
+    selects = []
+    for address, literals, _ in terms:
+        own = [literal for literal in literals if literal not in common]
+        if len(own) > 2:
+            fail(f"read term 0x{address:02X} differs from the others in more than two literals")
+        nets = [shared] + factor(own)
+        selects.append(delta_gate({2: "NAND2x1_ASAP7_75t_R", 3: "NAND3x2_ASAP7_75t_R"}[len(nets)], nets))
+    for bit, target in enumerate(targets):
+        key = register_key(target.getName())
+        base_target = registers_by_key[key]
+        pin = base_target.findITerm("D")
+        old = touch(pin.getNet())
+        values = [complement_of(bits[bit]) for _, _, bits in terms]
+        if len(terms) == 2:
+            extra = delta_gate("OAI22x1_ASAP7_75t_R", [selects[0], values[0], selects[1], values[1]])
+        else:
+            extra = delta_gate("NOR2x1_ASAP7_75t_R", [selects[0], values[0]])
+        pin.disconnect()
+        merged = delta_gate("OR2x2_ASAP7_75t_R", [old, extra])
+        pin.connect(merged)
+    note(f"PATCH read delta: {len(delta_cells)} gates on the old read multiplexer of {len(targets)} bits, "
+         f"terms {', '.join(f'0x{address:02X}' for address, _, _ in terms)}")
 
 # --------------------------------------------------------------------------
 # Dead gates

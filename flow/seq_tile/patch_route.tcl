@@ -24,10 +24,12 @@ set_global_routing_layer_adjustment M4 0.2
 set_global_routing_layer_adjustment M5 0.1
 set_global_routing_layer_adjustment M6 0.15
 
-# Global routing gives every net its guides. A net whose pins the patch
-# changed then loses its wires; the detailed router keeps every net that is
-# still routed in its first passes, and routes these from their guides.
-global_route -congestion_report_file $::env(PATCH_CONGESTION) -allow_congestion
+# A net whose pins the patch changed loses its wires first. Global routing
+# then routes every net without wires, the new and the changed ones, around
+# the wires that stay, and gives them their guides; the detailed router
+# keeps every net that is still routed in its first passes. (Routed before
+# the wires were removed, the changed nets kept their old wires as
+# obstacles and got no guides.)
 set touched 0
 set destroyed 0
 foreach net [$block getNets] {
@@ -42,6 +44,8 @@ foreach net [$block getNets] {
     }
 }
 utl::info FLW 961 "patch_route: $touched changed nets, $destroyed with wires removed"
+
+global_route -congestion_report_file $::env(PATCH_CONGESTION) -verbose
 
 detailed_route -output_drc $::env(PATCH_DRC) -verbose 1
 
