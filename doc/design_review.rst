@@ -155,9 +155,10 @@ each. No requirement was eased.
      - tile's ECO sign-off: worst setup path with the same endpoints and
        its slack within 2 ps
    * - E2
-     - ``reg_rdata[15:0]`` takes a new read cone, so the old multiplexer
-       gates and the hold buffers of split scan hops are removed, and the
-       frozen placement counts every removed start cell.
+     - ``reg_rdata[15:0]`` changes its read cone, and the new flops split
+       scan hops, so start cells are removed (the hold buffers of split
+       hops, and the old multiplexer's gates where its cone is copied), and
+       the frozen placement counts every removed start cell.
      - serious
      - The removed cells are named under ``except`` with the reason.
      - tile's ECO sign-off, ``frozen``

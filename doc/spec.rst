@@ -745,10 +745,16 @@ with a database of its own.
    * - Stage
      - Work
    * - ``7_1_patch``
-     - The fan-in cones of the new registers and of ``reg_rdata[15:0]`` are
-       copied from the synthesized netlist, up to the registers and ports
-       that the routed tile already has; the old read multiplexer and the
-       buffers that served it only are swept. The new flops are scan flops.
+     - The fan-in cones of the new registers are copied from the
+       synthesized netlist, up to the registers and ports that the routed
+       tile already has. ``reg_rdata[15:0]`` keep the old read multiplexer,
+       which returns zero at 0x09 and 0x0A: a read delta of 40 gates
+       decodes those two addresses in a read (reset, access strobe, no
+       write) and ORs the counter's bit into each data input. ``equiv``
+       proves the result against the synthesized patched RTL. Copying the
+       new multiplexer's whole cone instead added 518 cells, read 154
+       registers across the tile and did not route (``runs/eco_1_2.rst``).
+       The new flops are scan flops.
        Each joins the chain whose stripe lies nearest, at least 5% of the
        chain's length from either end, and the chains stay within one flop
        of each other. Each is clocked from the nearest leaf of the
@@ -759,9 +765,10 @@ with a database of its own.
        on a changed net gets a buffer at its driver, and each new or changed
        data and scan input is repaired to 20 ps of hold with delay buffers.
    * - ``7_3_route``
-     - Global route, then the wires of every net whose pins changed are
-       removed and the detailed router routes them; the fill and supplies
-       are restored.
+     - The wires of every net whose pins changed are removed; global route
+       then routes those nets and the new ones around the wires that stay,
+       and stops on any overflow; the detailed router routes them from
+       their guides, and the fill and supplies are restored.
    * - ``7_4_repair``
      - What remains of slew, setup and hold is repaired by swaps in place, as
        in the tile's build.

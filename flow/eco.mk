@@ -60,14 +60,17 @@ synth-tile-eco: $(TILE_ECO_RESULTS)/1_synth.odb
 # at 0x09 and 0x0A, and take the counters' bits on top of it in a read
 # of those addresses; the new registers are found by name. Each new flop
 # joins a chain at least 5% of its length from either end.
-TILE_PATCH_NETLIST = PATCH_CHANGED="u_regs/reg_rdata[15:0]" PATCH_NEAR=u_regs/ PATCH_SCAN_CHAINS=4 PATCH_CHAIN_MARGIN=0.05 \
+TILE_PATCH_NETLIST = PATCH_CHANGED="u_regs/reg_rdata[15:0]" PATCH_NEAR=u_regs/ PATCH_SCAN_CHAINS=4 PATCH_CHAIN_MARGIN=0.05 PATCH_LEAF_SINKS=8 \
                      PATCH_READ_DELTA="0x09:u_regs/stall_count[15:0] 0x0A:u_regs/stall_count[31:16]" \
                      PATCH_READ_ENABLE="reset_n_q u_regs/access !u_regs/write_q" PATCH_READ_ADDRESS="u_regs/address_q[7:0]"
 
 # Four free sites on either side of each new cell, and hold aimed 20 ps
-# above the limit, as the build's repair after the tree
+# above the limit, as the build's repair after the tree. Scan hops over
+# 25 um get a buffer at their driver; changed nets are routed globally and
+# judged against 250 ps of slew, 50 ps under the target of the swaps,
+# since a later global route can detour them further.
 TILE_PATCH_PLACE   = PATCH_PADDING=4 PATCH_HOLD_MARGIN=20 PATCH_HOLD_BUFFER=BUFx2_ASAP7_75t_R PATCH_HOLD_MAX_BUFFERS=6 \
-                     PATCH_SLEW_BUFFER=BUFx4_ASAP7_75t_R
+                     PATCH_SLEW_BUFFER=BUFx4_ASAP7_75t_R PATCH_HOP_LENGTH=25 PATCH_SLEW_TARGET=250
 
 TILE_PATCH_ROUTE   = MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 MIN_CLK_ROUTING_LAYER=M4
 
@@ -75,10 +78,10 @@ $(TILE_KEYS)/patch_netlist.key: FORCE
 	$(call content_key,flow/seq_tile/patch_netlist.py,$(TILE_PATCH_NETLIST))
 
 $(TILE_KEYS)/patch_place.key: FORCE
-	$(call content_key,flow/seq_tile/patch_place.tcl flow/common/parasitics.tcl flow/common/supplies.tcl constraints/seq_tile.func.sdc,$(TILE_PATCH_PLACE))
+	$(call content_key,flow/seq_tile/patch_place.tcl flow/seq_tile/patch_layers.tcl flow/common/parasitics.tcl flow/common/supplies.tcl constraints/seq_tile.func.sdc,$(TILE_PATCH_PLACE) $(TILE_PATCH_ROUTE))
 
 $(TILE_KEYS)/patch_route.key: FORCE
-	$(call content_key,flow/seq_tile/patch_route.tcl flow/common/supplies.tcl,$(TILE_PATCH_ROUTE) $(TILE_FILL))
+	$(call content_key,flow/seq_tile/patch_route.tcl flow/seq_tile/patch_layers.tcl flow/common/supplies.tcl,$(TILE_PATCH_ROUTE) $(TILE_FILL))
 
 $(TILE_ECO_RESULTS)/7_1_patch.odb: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/1_synth.odb $(TILE_ECO_RESULTS)/1_synth.odb \
                                    $(TILE_KEYS)/patch_netlist.key
@@ -91,17 +94,17 @@ $(TILE_ECO_RESULTS)/7_1_patch.odb: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/1
 	mv $@.partial $@
 
 $(TILE_ECO_RESULTS)/7_2_place.odb: $(TILE_ECO_RESULTS)/7_1_patch.odb $(TILE_KEYS)/patch_place.key
-	env $(TILE_PATCH_PLACE) PATCH_DB=$< PATCH_OUT=$@.partial PATCH_REPORT=$(TILE_ECO_REPORTS)/7_1_patch.txt \
+	env $(TILE_PATCH_PLACE) $(TILE_PATCH_ROUTE) FLOW_COMMON_TILE=$(PROJECT_ROOT)/flow/seq_tile PATCH_DB=$< PATCH_OUT=$@.partial PATCH_REPORT=$(TILE_ECO_REPORTS)/7_1_patch.txt \
 	PATCH_PLACE_REPORT=$(TILE_ECO_REPORTS)/7_2_place.txt PATCH_SDC=constraints/seq_tile.func.sdc \
 	PATCH_WC_LIBS="$(TILE_WC_LIBS)" PATCH_BC_LIBS="$(TILE_BC_LIBS)" FLOW_COMMON=$(PROJECT_ROOT)/flow/common \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	    $(TILE_OPENROAD) flow/seq_tile/patch_place.tcl > $(TILE_ECO_LOGS)/7_2_place.log 2>&1 \
 	    || { tail -5 $(TILE_ECO_LOGS)/7_2_place.log; exit 1; }
-	grep "FLW-095[2-7]" $(TILE_ECO_LOGS)/7_2_place.log
+	grep "FLW-09\(5[2-9]\|6[04]\)" $(TILE_ECO_LOGS)/7_2_place.log
 	mv $@.partial $@
 
 $(TILE_ECO_RESULTS)/7_3_route.odb: $(TILE_ECO_RESULTS)/7_2_place.odb $(TILE_KEYS)/patch_route.key
-	env $(TILE_PATCH_ROUTE) PATCH_DB=$< PATCH_OUT=$@.partial PATCH_WC_LIBS="$(TILE_WC_LIBS)" \
+	env $(TILE_PATCH_ROUTE) FLOW_COMMON_TILE=$(PROJECT_ROOT)/flow/seq_tile PATCH_DB=$< PATCH_OUT=$@.partial PATCH_WC_LIBS="$(TILE_WC_LIBS)" \
 	PATCH_CONGESTION=$(TILE_ECO_REPORTS)/7_3_congestion.rpt PATCH_DRC=$(TILE_ECO_REPORTS)/7_3_route_drc.rpt \
 	FILL_CELLS="$(TILE_FILL)" FLOW_COMMON=$(PROJECT_ROOT)/flow/common PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	    $(TILE_OPENROAD) flow/seq_tile/patch_route.tcl > $(TILE_ECO_LOGS)/7_3_route.log 2>&1 \

@@ -48,7 +48,7 @@ The patched RTL is synthesized by the tile's flow with its settings. Of the
 (``reg_rdata[15:0]``) have a new cone; 1,704 others have cones that
 synthesis built differently, mostly those that cross the changed core, and
 keep the routed tile's gates, which ``equiv`` proves. The stages, with the
-development build's figures, are:
+figures of the release run (section 4), are:
 
 .. list-table::
    :header-rows: 1
@@ -57,21 +57,25 @@ development build's figures, are:
    * - Stage
      - Result
    * - ``7_1_patch``
-     - 486 gates copied, read from 154 registers of the routed tile, and 32
-       scan flops. 159 cells swept: 149 gates that fed only the old read
-       multiplexer,
-       4 repair buffers that served it only, and 6 hold buffers of split
-       scan hops. Each chain takes 8 flops (4 x 1,298). The new flops sit
-       on three leaves of the free-running tree (15, 15 and 2), none of
-       them a leaf of the 17 that clock port flops.
+     - 118 gates copied for the counters' cones, read from 49 nets of the
+       routed tile, and 32 scan flops. ``reg_rdata[15:0]`` keep the old
+       read multiplexer and take a read delta of 40 gates: 4 decode the
+       part of addresses 0x09 and 0x0A that they share with the reset, the
+       access strobe and the write flag, 2 inverters and 2 NAND3 give each
+       address's select low-active, and each bit has an OAI22 of both
+       counters' bits and an OR2 onto its old data input. 6 cells swept:
+       the hold buffers of split scan hops. Each chain takes 8 flops (4 x
+       1,298). The new flops sit on three leaves of the free-running tree
+       (15, 15 and 2), none of them a leaf of the 17 that clock port flops.
    * - ``7_2_place``
-     - 518 cells placed with every start cell locked. 2 slew buffers on
-       scan hops that cross half the tile to their chain (25.2 and 7.0 ps
-       over the limit), and 38 hold buffers on 223 new or changed data and
-       scan inputs.
+     - 230 cells placed with every start cell locked. 2 slew buffers on
+       scan hops that cross half the tile to their chain (35.4 and 4.1 ps
+       over the limit), and 30 hold buffers on 128 new or changed data and
+       scan inputs: 262 cells added in all.
    * - ``7_3_route``
-     - global route of all nets, wires of the 803 changed nets removed,
-       detailed route, fill and supplies
+     - wires of the 351 changed and new nets' 89 routed ones removed,
+       global route of those 351 nets around the wires that stay (no
+       overflow, 14.3 mm), detailed route, fill and supplies
    * - ``7_4_repair``
      - swaps in place for slew, setup and hold
 
@@ -118,6 +122,32 @@ on the new abstract, with its core area set again (DEF gives none; without
 it the core read as the rows' extent and ``outline`` failed). ``frozen``
 then passed logic, placement, clock tree, pins and outline on the
 development build.
+
+3.4 The read multiplexer kept
+------------------------------
+
+The first form of the patch copied the whole cone of ``reg_rdata[15:0]``
+from the patched netlist: 486 gates that read 154 registers across the
+tile, in place of 159 swept ones, brought into the port band (sections 3.1
+and 4.1). Release 1.1's multiplexer returns zero at 0x09 and 0x0A, so the
+new read data is the old one ORed with each counter's bit in a read of its
+address. The stage now builds that delta (section 2) and copies only the
+new registers' cones: 230 cells in place of 518, 6 swept in place of 159,
+and 351 changed nets in place of 803. ``equiv`` proved the placed patch
+against the synthesized patched RTL on the development build (5 of 5
+items).
+
+3.5 Guides of the changed nets
+------------------------------
+
+The route stage of the first form routed globally before it removed the
+changed nets' wires. Global routing routes only nets without wires and
+takes the wires of the others as obstacles, so the 89 changed nets that
+still had wires got no guides and kept their old wires as obstacles until
+they were removed. The stage now removes those wires first: global routing
+then routes all 351 nets, the new and the changed, around the wires that
+stay, and stops on any overflow. On the first form's placement it had
+overflowed in 168 gcells; on the delta's it has none.
 
 4. Clean run
 ============

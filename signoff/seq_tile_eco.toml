@@ -60,11 +60,11 @@ fails = "bench:run/test=queue"
 
 # ECO targets: no start cell moves, and the patch adds no more than its
 # synthesized size and its repair (230 cells from the patched netlist, and
-# 32 slew and hold buffers, in the development build)
+# 84 buffers for scan hops, slew and hold in the development build)
 [[goal]]
 figure = "cells_moved"
 max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 300
+max    = 350

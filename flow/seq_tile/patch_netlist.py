@@ -573,7 +573,47 @@ def distance(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
 
-scan_enable = {}
+def from_scan_enable(net):
+    """Whether a net carries the scan enable port through buffers alone."""
+    for _ in range(64):
+        driver = driver_of(net)
+        if isinstance(driver, odb.dbBTerm):
+            return driver.getName() == "scan_en"
+        if driver is None or not is_buffer(driver.getInst()):
+            return False
+        net = driver.getInst().findITerm("A").getNet()
+    return False
+
+
+# Every scan enable net of the tree carries the same port, so a new flop
+# takes the one of its nearest start flop: the hop's next flop can lie half
+# the tile away, and its enable net would then cross the tile. Each net
+# takes at most four new flops, so that the leaves near tile_regs share
+# them.
+enable_nets = {}
+for inst in base.getInsts():
+    if is_register(inst) and inst.getName() not in added_set and inst.findITerm("SE") is not None:
+        net = inst.findITerm("SE").getNet()
+        if net is not None:
+            enable_nets.setdefault(net.getName(), []).append(centre(inst))
+enable_nets = {name: points for name, points in enable_nets.items() if from_scan_enable(base.findNet(name))}
+if not enable_nets:
+    fail("no scan enable net of the tree reaches a start flop")
+
+
+enable_taken = {}
+
+
+def scan_enable_near(point):
+    choices = [(distance(where, point), name) for name, points in enable_nets.items()
+               if enable_taken.get(name, 0) < 4 for where in points]
+    if not choices:
+        fail("no scan enable net has room for another new flop")
+    name = min(choices)[1]
+    enable_taken[name] = enable_taken.get(name, 0) + 1
+    return base.findNet(name)
+
+
 split = 0
 for name in sorted(assignment, key=lambda n: (assignment[n], n)):
     chain = assignment[name]
@@ -603,7 +643,7 @@ for name in sorted(assignment, key=lambda n: (assignment[n], n)):
     target.disconnect()
     flop.findITerm("SI").connect(touch(source))
     target.connect(touch(flop.findITerm("QN").getNet()))
-    flop.findITerm("SE").connect(touch(after.findITerm("SE").getNet()))
+    flop.findITerm("SE").connect(touch(scan_enable_near(point)))
     order.insert(index, (flop, []))
     added_set.add(name)
     if old_net is not None and old_net != source:
@@ -698,19 +738,46 @@ for name, sinks in leaves.items():
     free_leaves[name] = (centre(driver.getInst()), len(loads_of(net)))
 if not free_leaves:
     fail("no leaf of the free-running clock tree outside the port flops")
-largest = max(count for _, count in free_leaves.values())
-note(f"PATCH clock: {len(free_leaves)} free-running leaves outside {len(excluded)} port-flop leaves, largest {largest} sinks")
-for name in sorted(new_registers, key=lambda inst: inst.getName()):
-    name = name.getName()
-    point = place[name]
-    choices = sorted((distance(where, point), leaf) for leaf, (where, count) in free_leaves.items() if count < largest)
+# The leaves near tile_regs have no room for the new flops: on two of them,
+# 15 more sinks each broke the clock slew limit at TT (92 ps against 60).
+# The new flops, in groups of at most PATCH_LEAF_SINKS by place, each get
+# a new leaf buffer of the master of the nearest free-running leaf, on that
+# leaf's parent net, so that the new leaf's arrival matches its siblings'.
+LEAF_SINKS = int(os.environ["PATCH_LEAF_SINKS"])
+note(f"PATCH clock: {len(free_leaves)} free-running leaves outside {len(excluded)} port-flop leaves")
+flops = sorted(new_registers, key=lambda inst: (place[inst.getName()][0], inst.getName()))
+groups = [flops[start:start + LEAF_SINKS] for start in range(0, len(flops), LEAF_SINKS)]
+for index, group in enumerate(groups, 1):
+    points = [place[inst.getName()] for inst in group]
+    point = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    choices = []
+    for leaf, (where, count) in free_leaves.items():
+        leaf_buffer = driver_of(base.findNet(leaf)).getInst()
+        parent = leaf_buffer.findITerm("A").getNet()
+        if parent is None or not is_buffer(leaf_buffer):
+            continue
+        # A parent that also feeds a port flops' leaf would move their arrival
+        siblings = {output.getNet().getName() for iterm in loads_of(parent)
+                    for output in iterm.getInst().getITerms() if output.isOutputSignal() and output.getNet() is not None}
+        if siblings & excluded:
+            continue
+        choices.append((distance(where, point), leaf, leaf_buffer, parent))
     if not choices:
-        fail(f"no leaf with room for {name}")
-    leaf = choices[0][1]
-    created[name].findITerm("CLK").connect(touch(base.findNet(leaf)))
-    where, count = free_leaves[leaf]
-    free_leaves[leaf] = (where, count + 1)
-    note(f"PATCH clock {name} on {leaf} ({count + 1} sinks)")
+        fail("no free-running leaf whose parent feeds no port flops' leaf")
+    _, leaf, leaf_buffer, parent = min(choices, key=lambda choice: (choice[0], choice[1]))
+    buffer = odb.dbInst.create(base, leaf_buffer.getMaster(), f"eco_clkbuf_{index}")
+    added.append(buffer)
+    added_set.add(buffer.getName())
+    place[buffer.getName()] = point
+    buffer.findITerm("A").connect(touch(parent))
+    net = touch(odb.dbNet.create(base, f"eco_clknet_{index}"))
+    net.setSigType("CLOCK")
+    buffer.findITerm("Y").connect(net)
+    for inst in group:
+        created[inst.getName()].findITerm("CLK").connect(net)
+        note(f"PATCH clock {inst.getName()} on eco_clknet_{index}")
+    note(f"PATCH clock leaf eco_clkbuf_{index} ({leaf_buffer.getMaster().getName()}) on {parent.getName()}, "
+         f"the parent of {leaf}, with {len(group)} sinks")
 
 # --------------------------------------------------------------------------
 # Initial places and the record

@@ -37,6 +37,9 @@ set area [list \
     [ord::dbu_to_microns [expr {max([tcl::mathfunc::min {*}$ys] - $margin, [$die yMin])}]] \
     [ord::dbu_to_microns [expr {min([tcl::mathfunc::max {*}$xs] + $margin, [$die xMax])}]] \
     [ord::dbu_to_microns [expr {min([tcl::mathfunc::max {*}$ys] + $margin, [$die yMax])}]]]
+# Cells only: with the wires and fill drawn, the marked cells are lost
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
 save_image -area $area -width $::env(PICTURE_WIDTH) -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} [file normalize $::env(PICTURE)]
 utl::info FLW 972 "patch_picture: [llength $names] cells marked in $area um"

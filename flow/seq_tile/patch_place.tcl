@@ -28,6 +28,7 @@ foreach line [split [read $file] "\n"] {
     }
 }
 close $file
+set patch_cells $added
 if {![llength $added]} {
     utl::error FLW 951 "patch_place: the patch report lists no added cell"
 }
@@ -82,57 +83,62 @@ set locked [legalize $block $added]
 utl::info FLW 952 "patch_place: [llength $added] patch cells placed, $locked start cells locked"
 
 # --------------------------------------------------------------------------
-# Slew of the changed nets
+# Long scan hops
 # --------------------------------------------------------------------------
 
-# Constraints with scan_en free, as the flow repairs, so that scan hops are
-# timed too. A scan hop into a new flop can cross half the tile to its
-# chain; a pin over the slew limit on a changed net gets a buffer at the
-# driver that serves it alone.
+# A new flop that joins a chain whose stripe lies far away has a long hop at
+# each end. Each hop longer than PATCH_HOP_LENGTH gets a buffer beside its
+# driver that serves the hop alone, so that the driver's own net (the new
+# counter bit, or the old flop's output) stays short and the buffer drives
+# the long wire.
 set ::env(SCAN_EN_FREE) 1
 set ::clock_tree_built 1
 read_sdc $::env(PATCH_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 set slew_buffer [lindex [get_lib_cells */$::env(PATCH_SLEW_BUFFER)] 0]
-set repaired {}
-set report $::env(PATCH_OUT).slew
-report_check_types -max_slew -violators -no_line_splits > $report
-set file [open $report]
-set lines [split [read $file] "\n"]
-close $file
-foreach line $lines {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)} $line -> name slack]} {
+set hop_length  [ord::microns_to_dbu $::env(PATCH_HOP_LENGTH)]
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc apart {a b} {
+    lassign [centre_of $a] ax ay
+    lassign [centre_of $b] bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+set hops {}
+foreach name $added {
+    set flop [$block findInst $name]
+    if {![string match SDF* [[$flop getMaster] getName]]} {
         continue
     }
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    if {$pin eq ""} {
-        utl::error FLW 958 "patch_place: no pin $name of the slew report"
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || ![$iterm isInputSignal] || [odb::dbBoolProperty_find [$iterm getNet] eco_touched] eq "NULL"} {
-        continue
-    }
-    set driver ""
-    foreach other [[$iterm getNet] getITerms] {
-        if {[$other isOutputSignal]} {
-            set driver [$other getInst]
+    # The hop out: each scan input that the new flop's output reaches
+    foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI" && [apart $flop [$iterm getInst]] > $hop_length} {
+            lappend hops [list $iterm $flop]
         }
     }
-    if {$driver eq ""} {
-        continue
+    # The hop in: the new flop's scan input, from its driver
+    set si [$flop findITerm SI]
+    foreach iterm [[$si getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [apart $flop [$iterm getInst]] > $hop_length} {
+            lappend hops [list $si [$iterm getInst]]
+        }
     }
-    lassign [$driver getLocation] x y
-    set name [buffer_pin $block $slew_buffer $pin $x $y eco_slew]
-    lappend repaired $name
-    lappend added $name
-    utl::info FLW 957 [format "patch_place: %s %.1f ps over the slew limit, buffered at its driver" $name [expr {-$slack}]]
 }
-file delete $report
+set hop_buffers {}
+foreach hop $hops {
+    lassign $hop iterm driver
+    lassign [$driver getLocation] x y
+    set pin [get_pins "[[$iterm getInst] getName]/SI"]
+    set name [buffer_pin $block $slew_buffer $pin $x $y eco_hop]
+    lappend hop_buffers $name
+    lappend added $name
+}
 source $::env(FLOW_COMMON)/supplies.tcl
 legalize $block $added
-utl::info FLW 956 "patch_place: [llength $repaired] buffers on changed nets for slew"
+utl::info FLW 959 "patch_place: [llength $hop_buffers] scan hops over $::env(PATCH_HOP_LENGTH) um buffered at their drivers"
 
 # --------------------------------------------------------------------------
 # Hold of the new paths
@@ -191,6 +197,96 @@ check_placement -verbose
 utl::info FLW 954 "patch_place: [llength $ends] new or changed data and scan inputs, $inserted hold buffers"
 
 # --------------------------------------------------------------------------
+# Slew of the changed nets
+# --------------------------------------------------------------------------
+
+# The changed and new nets are routed globally for the estimate, since
+# placement's estimate read less than half the routed slew on the patch's
+# nets, whose cells the legalizer spreads over the free sites. A changed net
+# with pins over PATCH_SLEW_TARGET gets one buffer at its driver, which then
+# drives those pins; the nets are then legalized, routed and judged again,
+# up to five rounds. This comes after the hold repair, whose buffers and
+# legalization move the patch's cells; slew buffers only add delay.
+source $::env(FLOW_COMMON_TILE)/patch_layers.tcl
+set_max_transition $::env(PATCH_SLEW_TARGET) [current_design]
+
+# Pins over the slew target on changed nets, by net
+proc over_target {block} {
+    set report $::env(PATCH_OUT).slew
+    report_check_types -max_slew -violators -no_line_splits > $report
+    set file [open $report]
+    set lines [split [read $file] "\n"]
+    close $file
+    file delete $report
+    set over [dict create]
+    foreach line $lines {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)} $line -> name slack]} {
+            continue
+        }
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {$pin eq ""} {
+            utl::error FLW 958 "patch_place: no pin $name of the slew report"
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || ![$iterm isInputSignal] || [odb::dbBoolProperty_find [$iterm getNet] eco_touched] eq "NULL"} {
+            continue
+        }
+        dict lappend over [[$iterm getNet] getName] [list $pin $slack]
+    }
+    return $over
+}
+
+set repaired {}
+for {set round 1} {1} {incr round} {
+    route_changed $block
+    estimate_parasitics -global_routing
+    set over [over_target $block]
+    utl::info FLW 960 "patch_place: slew round $round, [dict size $over] changed nets over $::env(PATCH_SLEW_TARGET) ps"
+    if {![dict size $over] || $round > 5} {
+        break
+    }
+    # The buffers go in on placement's estimate; the next round judges them
+    # on a new global route.
+    estimate_parasitics -placement
+    dict for {net_name entries} $over {
+        set net [$block findNet $net_name]
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        set pins {}
+        set worst 0
+        foreach entry $entries {
+            lappend pins [lindex $entry 0]
+            set worst [expr {min($worst, [lindex $entry 1])}]
+        }
+        lassign [$driver getLocation] x y
+        set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $slew_buffer -load_pins $pins \
+            -buffer_name eco_slew -net_name eco_slew_net \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]]
+        touch [[$inst findITerm A] getNet]
+        touch [[$inst findITerm Y] getNet]
+        set name [$inst getName]
+        lappend repaired $name
+        lappend added $name
+        utl::info FLW 957 [format "patch_place: %s drives %d pins of %s, %.1f ps over %s ps at worst" \
+            $name [llength $pins] $net_name [expr {-$worst}] $::env(PATCH_SLEW_TARGET)]
+    }
+    source $::env(FLOW_COMMON)/supplies.tcl
+    legalize $block $added
+}
+if {[dict size $over]} {
+    utl::warn FLW 964 "patch_place: [dict size $over] changed nets over $::env(PATCH_SLEW_TARGET) ps after five rounds"
+}
+check_placement -verbose
+utl::info FLW 956 "patch_place: [llength $repaired] buffers on changed nets for slew"
+
+# --------------------------------------------------------------------------
 # Setup and slew of the patch's paths
 # --------------------------------------------------------------------------
 
@@ -200,7 +296,7 @@ report_checks -path_delay max -group_path_count 3 -format end
 report_check_types -max_slew -max_capacitance -violators
 
 set file [open $::env(PATCH_PLACE_REPORT) w]
-foreach name [concat $repaired $buffers] {
+foreach name [lrange $added [llength $patch_cells] end] {
     puts $file "PATCH added $name [[[$block findInst $name] getMaster] getName]"
 }
 close $file

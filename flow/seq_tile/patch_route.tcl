@@ -15,37 +15,22 @@ foreach library $::env(PATCH_WC_LIBS) {
 # Changed nets
 # --------------------------------------------------------------------------
 
-# The layers and capacities of the build's global route
-set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment M2 0.6
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4 0.2
-set_global_routing_layer_adjustment M5 0.1
-set_global_routing_layer_adjustment M6 0.15
+source $::env(FLOW_COMMON_TILE)/patch_layers.tcl
 
-# A net whose pins the patch changed loses its wires first. Global routing
-# then routes every net without wires, the new and the changed ones, around
-# the wires that stay, and gives them their guides; the detailed router
-# keeps every net that is still routed in its first passes. (Routed before
-# the wires were removed, the changed nets kept their old wires as
-# obstacles and got no guides.)
+# The wires of every net whose pins the patch changed are removed (the
+# placement stage removed most of them already), and global routing routes
+# those nets and the new ones around the wires that stay, and stops on any
+# overflow. The detailed router keeps every net that is still routed in its
+# first passes. (Routed before the wires were removed, the changed nets kept
+# their old wires as obstacles and got no guides.)
 set touched 0
-set destroyed 0
 foreach net [$block getNets] {
-    if {[odb::dbBoolProperty_find $net eco_touched] eq "NULL"} {
-        continue
-    }
-    incr touched
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
+    if {[odb::dbBoolProperty_find $net eco_touched] ne "NULL"} {
+        incr touched
     }
 }
-utl::info FLW 961 "patch_route: $touched changed nets, $destroyed with wires removed"
-
-global_route -congestion_report_file $::env(PATCH_CONGESTION) -verbose
+set destroyed [route_changed $block -congestion_report_file $::env(PATCH_CONGESTION) -verbose]
+utl::info FLW 961 "patch_route: $touched changed nets, $destroyed more with wires removed"
 
 detailed_route -output_drc $::env(PATCH_DRC) -verbose 1
 
