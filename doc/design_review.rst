@@ -152,8 +152,10 @@ each. No requirement was eased.
      - serious
      - The count is taken from the run, EX valid and MEM wait flops, one
        cycle late.
-     - tile's ECO sign-off: worst setup path with the same endpoints and
-       its slack within 2 ps
+     - ``own-worst-path`` on the tile's ECO sign-off: worst setup path
+       with the same endpoints and its slack within 2 ps. Open: in the
+       clean run of 7ee1a6e the slack held (+12.4 ps against +12.2 ps) and
+       the endpoint moved (``runs/eco_1_2.rst`` section 4.2)
    * - E2
      - ``reg_rdata[15:0]`` changes its read cone, and the new flops split
        scan hops, so start cells are removed (the hold buffers of split
@@ -171,7 +173,9 @@ each. No requirement was eased.
        within 2 ps except the clock-to-output of ``reg_rdata``, and the top
        keeps its logic rather than its netlist, so that sizes, swaps and
        buffers stay allowed.
-     - ``own-view-compare``; top's ECO sign-off
+     - ``own-view-compare``; top's ECO sign-off. Open: in the clean run
+       of 7ee1a6e, 10 arcs moved more than 2 ps, at worst 19.77 ps
+       (``runs/eco_1_2.rst`` section 4.2)
    * - E4
      - A core runs ahead of the timeline, so each push waits about 848
        cycles in MEM. Counting those waits saturates ``STALLc`` after about

@@ -206,11 +206,12 @@ eco-frozen-check: $(ECO_FROZEN_TILE)
 # Records
 # --------------------------------------------------------------------------
 
-# The patch's region with its cells marked
+# The patch's region with its cells marked. The display controls that hide
+# the layers and physical cells need the GUI, which draws offscreen here.
 runs/seq_tile_eco.png: $(TILE_ECO_RESULTS)/6_final.odb flow/seq_tile/patch_picture.tcl
 	PICTURE_DB=$< PICTURE=$@ PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
 	PICTURE_REPORTS="$(TILE_ECO_REPORTS)/7_1_patch.txt $(TILE_ECO_REPORTS)/7_2_place.txt" \
-	    $(TILE_OPENROAD) flow/seq_tile/patch_picture.tcl > $(TILE_ECO_LOGS)/picture.log 2>&1 \
+	    $(TILE_OPENROAD) -gui flow/seq_tile/patch_picture.tcl > $(TILE_ECO_LOGS)/picture.log 2>&1 \
 	    || { tail -3 $(TILE_ECO_LOGS)/picture.log; exit 1; }
 
 # Each pin's timing in the patched tile's views against Release 1.1's: at

@@ -57,7 +57,7 @@ figures of the release run (section 4), are:
    * - Stage
      - Result
    * - ``7_1_patch``
-     - 118 gates copied for the counters' cones, read from 49 nets of the
+     - 158 gates copied for the counters' cones, read from 49 nets of the
        routed tile, and 32 scan flops. ``reg_rdata[15:0]`` keep the old
        read multiplexer and take a read delta of 40 gates: 4 decode the
        part of addresses 0x09 and 0x0A that they share with the reset, the
@@ -65,19 +65,24 @@ figures of the release run (section 4), are:
        address's select low-active, and each bit has an OAI22 of both
        counters' bits and an OR2 onto its old data input. 6 cells swept:
        the hold buffers of split scan hops. Each chain takes 8 flops (4 x
-       1,298). The new flops sit on three leaves of the free-running tree
-       (15, 15 and 2), none of them a leaf of the 17 that clock port flops.
+       1,298), each new flop's scan enable is that of its nearest start
+       flops (at most four new flops on a net), and the new flops sit in
+       groups of 8 on 4 new leaf buffers (``BUFx24_ASAP7_75t_L``, as their
+       siblings) on ``clknet_3_6_0_clk_regs``, a parent that feeds no
+       port flops' leaf: 234 cells.
    * - ``7_2_place``
-     - 230 cells placed with every start cell locked. 2 slew buffers on
-       scan hops that cross half the tile to their chain (35.4 and 4.1 ps
-       over the limit), and 30 hold buffers on 128 new or changed data and
-       scan inputs: 262 cells added in all.
+     - 234 cells placed with every start cell locked; 36 buffers at the
+       drivers of scan hops over 25 um; 35 hold buffers on 128 new or
+       changed data and scan inputs; then 18 buffers in five rounds of
+       global route and slew judgement at 250 ps, after which 2 changed
+       nets stood over 250 ps and none over 300 ps. 323 cells added in all.
    * - ``7_3_route``
-     - wires of the 351 changed and new nets' 89 routed ones removed,
-       global route of those 351 nets around the wires that stay (no
-       overflow, 14.3 mm), detailed route, fill and supplies
+     - global route of the 396 changed and new nets around the wires that
+       stay (no overflow), detailed route (no violation after nine passes),
+       fill and supplies
    * - ``7_4_repair``
-     - swaps in place for slew, setup and hold
+     - swaps in place for slew, setup and hold: 4 cells swapped to SLVT for
+       setup; setup +12.4 ps, hold +8.4 ps, no net over 300 ps
 
 3. Runs that decided the flow
 =============================
@@ -129,7 +134,7 @@ development build.
 The first form of the patch copied the whole cone of ``reg_rdata[15:0]``
 from the patched netlist: 486 gates that read 154 registers across the
 tile, in place of 159 swept ones, brought into the port band (sections 3.1
-and 4.1). Release 1.1's multiplexer returns zero at 0x09 and 0x0A, so the
+and 3.7). Release 1.1's multiplexer returns zero at 0x09 and 0x0A, so the
 new read data is the old one ORed with each counter's bit in a read of its
 address. The stage now builds that delta (section 2) and copies only the
 new registers' cones: 230 cells in place of 518, 6 swept in place of 159,
@@ -149,14 +154,61 @@ then routes all 351 nets, the new and the changed, around the wires that
 stay, and stops on any overflow. On the first form's placement it had
 overflowed in 168 gcells; on the delta's it has none.
 
-4. Clean run
-============
+3.6 The delta's first run
+-------------------------
+
+At 03feeae the route stage took the delta's 230 cells and 32 buffers on
+the build whose base came from the empty build of c17d9ae (section 3.7). The
+global route had no overflow, and the detailed route converged in eight
+passes and 43 minutes on 14 threads, where the first form's had stood at
+2,314 violations after seven:
+
+====  ==========  ==========
+Pass  Violations  Time
+====  ==========  ==========
+0     4,492       8 min 14 s
+1     1,386       8 min 27 s
+2     1,255       6 min 3 s
+3     189         7 min 29 s
+4     12          2 min 46 s
+5     5           18 s
+6     3           9 min 22 s
+7     0           12 s
+====  ==========  ==========
+
+The tile's sign-off of that run failed two checks besides the pending rows
+of routing and DRC, under which nothing failed:
+
+- ``electrical``: 93 pins over the slew limit of 320 ps at SS, up to
+  505.5 ps (``u_core0/u_regfile/g_row[14].value[8]$_DFF_P_/SI``). Each new
+  flop's scan enable was the net of its hop's next flop, which can lie half
+  the tile away; each counter bit's output drove its scan hop as well as
+  its logic; and the legalizer had spread the counters' x1 gates over the
+  free sites of a region 30 um wide. Placement's estimate, on which the
+  stage judged slew, read these nets at less than half of the routed
+  slew; on a global route of the changed nets, one counter bit's output
+  read 490 ps, the size of the routed tile's figures.
+- ``clocks``: 28 clock pins over the slew limit of 60 ps at TT, up to
+  92.4 ps (``u_regs/stall_count[13]$_SDFFE_PP0P_/CLK``), on the two leaves
+  that took 15 new flops each.
+
+The stages now give each new flop the scan enable of its nearest start
+flops, buffer every scan hop over 25 um at its driver, judge slew on a
+global route of the changed nets at 250 ps and buffer until none is over,
+and put the new flops on new leaf buffers (section 2). A ``--release`` run
+of the top on that tile's views passed every check but ``levels`` (the
+tile had not passed) and ``record`` (no recorded run to compare): setup
++35.2 ps, hold +5.5 ps, power 128.77 mW (estimates).
+
+3.7 The first clean run
+-----------------------
 
 ``make -j3 signoff SIGNOFF_FLAGS=--record`` ran in a new clone of c17d9ae
-with an empty build, from 02:34. The base tile came out equal to Release
-1.1's (``6_final.odb`` SHA-256 ``9b7575f1...45ec``, the hash of the clean run
-of Release 1.1), and the patch, placement and hold stages repeated the
-development build's figures (section 2). The top's build reached its
+with an empty build, with the first form of the patch (section 3.4). The
+base tile came out equal to Release 1.1's (``6_final.odb`` SHA-256
+``9b7575f1...45ec``, the hash of the clean run of Release 1.1), and the
+patch, placement and hold stages repeated the development build's figures
+of that form. The top's build reached its
 final report.
 
 The ECO's detailed route did not converge. The global route overflowed in
@@ -184,24 +236,184 @@ copied cones read 154 registers across the tile and bring their nets to
 one region in the port band, and the scan hops of half the new flops
 cross half the tile to their chains.
 
+4. The clean run of 7ee1a6e
+===========================
+
+``make -j3 signoff SIGNOFF_FLAGS=--record`` ran in a new clone of 7ee1a6e
+with an empty build, from 08:27, on a machine whose detailed router took
+twice as long as the one of section 3.6 (the base tile's detailed route
+took 1 h 40 min here against 49 min in the clean run of Release 1.1). The
+top's build ran at the lowest priority while the tile's ECO ran.
+
+4.1 Base and patch
+------------------
+
+The base tile came out equal to Release 1.1's (``6_final.odb`` SHA-256
+``9b7575f1...45ec``, the hash of the clean run of Release 1.1), and the
+patch and placement stages repeated the development build's figures
+(section 2): 234 cells from the patched netlist, 6 swept, 36 hop, 35 hold
+and 18 slew buffers, 323 cells added in all, 2 changed nets over 250 ps
+and none over 300 ps at the global route, and a worst setup slack of
++51.2 ps at placement.
+
+Global routing of the 396 changed and new nets had no overflow. The
+detailed route converged in nine passes:
+
+====  ==========  ==============
+Pass  Violations  Time
+====  ==========  ==============
+0     4,265       18 min 42 s
+1     1,361       20 min 29 s
+2     1,192       13 min 31 s
+3     179         17 min 36 s
+4     21          6 min 48 s
+5     10          7 min 16 s
+6     7           3 min 40 s
+7     2           38 s
+8     0           4 min 42 s
+====  ==========  ==============
+
+The whole detailed route took 1 h 33 min on 14 threads. The tile's wire
+grew from 208,701 um to 219,247 um. Of the 30,012 nets that the patch
+kept, 806 have other wires than in the base (by length or number of
+shapes, read from both databases): 73 whose pins the patch changed, and
+733 that the router moved as neighbours, 199 of them clock nets. The
+repair stage read setup -6.4 ps (with the flow's margin), swapped 4
+cells to SLVT, and ended at setup +12.4 ps, hold +8.4 ps and no net over
+300 ps in the functional mode; Release 1.1's tile had +12.2 ps and
++8.4 ps (E1).
+
+Run times, from the databases' times: the base tile, synthesis to GDS,
+2 h 7 min; the ECO, from the base's GDS to the patched tile's GDS, 1 h 53
+min, 1 h 37 min of it in the route stage; the tile's views 4 min.
+
+.. figure:: seq_tile_eco.png
+   :width: 100%
+
+   The patched tile of this run, 95.7 x 77.2 um, with the 323 cells that
+   the patch added marked in green (``make runs/seq_tile_eco.png``): the
+   counters, the read delta and the new leaf buffers beside ``tile_regs``
+   in the south-east, and the buffers at the drivers of long scan hops
+   elsewhere.
+
+4.2 Pin timing of the new views
+-------------------------------
+
+``own-view-compare`` (the table of every pin's timing, section 11.3 of
+the specification) was run on the views of this run, ahead of the own
+checks, and failed: 195 tables moved more than 2 ps. The arcs over 2 ps,
+with the largest change over their pins and corners:
+
+============  =====================  ====  ==============  ======
+Pin           Arc                    Pins  Largest change  Corner
+============  =====================  ====  ==============  ======
+scan_en       setup_rising           1     19.77 ps        WC
+clk           max_clock_tree_path    1     15.77 ps        WC
+cw_data       rising_edge            32    12.54 ps        WC
+scan_out      rising_edge            4     8.52 ps         WC
+tile_idle     rising_edge            1     7.40 ps         WC
+cw_valid      rising_edge            2     4.55 ps         WC
+imem_addr     rising_edge            8     4.50 ps         WC
+meas_valid    setup_rising           16    3.80 ps         WC
+meas_valid    hold_rising            16    3.80 ps         WC
+reg_ack       rising_edge            1     2.95 ps         WC
+============  =====================  ====  ==============  ======
+
+The clock-to-output of ``reg_rdata``, which the specification exempts,
+moved 36.65 ps. Every other input arc stayed within 2 ps (``reg_addr``
+1.77 ps, ``reg_wdata`` 1.93 ps). Three causes were read from the paths
+at SS:
+
+- Capacitance of unchanged nets. The path from
+  ``u_queue0/cw_codeword[10]`` to ``cw_data[10]`` keeps its cells, its
+  clock arrival (226.6 ps) and its wires (same length and shapes in both
+  databases), but its inverter drives 9.5 fF in place of 8.9 and its next
+  buffer 15.9 fF in place of 14.4, and the arrival rose from 519.3 ps to
+  530.2 ps. The added capacitance is most likely coupling to the new and
+  moved wires beside these nets; that was not traced net by net. The
+  other clock-to-output arcs were not read path by path.
+- Scan enable. The worst path from ``scan_en`` now ends behind
+  ``fanout3319``, which drives 36 pins (47.6 fF) with a slew of 150 ps at
+  SS, since new flops took their nearest start flops' scan-enable net;
+  its slack in the view's constraints fell from 31.0 ps to 8.1 ps.
+- Clock insertion. The four new leaf buffers are later than their
+  siblings, and the tile's latest clock arrival rose by 15.8 ps.
+
+The worst setup path of the functional mode at SS (read in OpenROAD on
+the flow's parasitics) also moved: Release 1.1's ended at
+``u_core0/ex_b_value[19]`` with +12.2 ps, which now has +15.5 ps, and the
+new worst ends at ``u_core1/ex_a_value[13]`` with +12.4 ps, where the
+base had +32.8 ps. That path keeps its cells and loses 20.4 ps over its
+stages, where six nets gained 0.6 to 1.6 fF: five of them have other
+wires in the patched database (``u_core1/net2170``, ``net3186``,
+``_1226_``, ``u_core1/u_regfile/net3085`` and ``net3125``) and one keeps
+its wires (``u_core1/u_regfile/net2115``). E1's slack holds within 2 ps,
+and its endpoint does not.
+
+4.3 Sign-off
+------------
+
+The tile's sign-off (``signoff/seq_tile_eco.toml``, ``--record``, ``-j 8``,
+26 min, beside the top's ECO stages and a CI run) gave::
+
+   SIGNOFF PASS seq_tile_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, record
+
+with ``frozen`` (pins, outline and placement unchanged but for the 6
+listed removals) and ``equiv`` (the final netlist against the resynthesized
+patched RTL, 5 of 5 items) among the checks passed. Its figures beside
+the clean run of Release 1.1:
+
+=========================  ============  ==============
+Figure                     Release 1.1   Release 1.2 ECO
+=========================  ============  ==============
+Setup slack, SS            +12.2 ps      +12.4 ps
+Hold slack, FF             +8.4 ps       +8.4 ps
+Worst slew, SS             283.3 ps      283.6 ps
+Clock slew, TT             not read      23.3 ps (at most 60)
+Power under the virus      10.07 mW      10.21 mW
+Static IR drop             0.35%         0.35% (VSS), 0.33% (VDD)
+Cell area                  4,578.4 um2   4,619.9 um2
+Wire                       208,701 um    219,248 um
+Cells synthesized          29,217        29,632
+Timed endpoints            20,958        21,086
+=========================  ============  ==============
+
+``frozen`` counts 323 cells added, 6 removed, 4 resized, 0 moved and
+1,197 nets rerouted, and the goals hold (323 cells added, at most 350; no
+cell moved). The except list is the 6 hold buffers of the split scan
+hops (``hold4179``, ``hold4223``, ``hold4487``, ``hold4605``,
+``hold4669``, ``hold4794``), which the patch removes because they drive
+nothing after the split; new cells have no start place to keep, and the
+fill that they replaced is not compared.
+
+The top's ECO stages ran on the new views (the top's database read again
+from its DEF, its final report and GDS, 12:12 to 12:35). Its sign-off,
+which make starts after the tile's, the project's own checks, the
+``--release`` runs and the hand-off had not ended when the time for this
+record ran out, and are not reported.
+
 5. Open
 =======
 
-The ECO is not signed off; Release 1.1 remains the signed-off release.
-Causes and the next steps, each to be judged at global route before a
-detailed route is started:
+Release 1.2 is not signed off; Release 1.1 remains the signed-off release.
 
-- The patch's cells sit in the port band, the tile's most crowded region
-  (section 3.1). They can go into the free sites north of ``tile_regs``
-  with fill removed over a region that leaves global routing without
-  overflow.
-- The read multiplexer's copied cone duplicates the selects of the 154
-  registers that it reads. Only the 16 bits whose cone changed need new
-  gates; the unchanged part of the old multiplexer could stay and feed the
-  new one.
-- The new flops that join the western chains could sit on those chains'
-  stripes, nearer their hops, within the same chain balance.
-
-The figures of the ECO's sign-off, the pin timing table of the views, the
-top's timing on them, the ECO's run time beside a full build's and the
-picture of the patch's region stand open with the sign-off.
+- Pin timing of the views (section 4.2): 10 arcs over 2 ps, at worst
+  19.77 ps (``scan_en`` setup), and E1's endpoint, in the one run of the
+  three forms of the patch that reached its views. The next form is to
+  route the changed nets in a session in which every other net's wiring
+  is held as it is, so that no neighbour moves; to give the new flops'
+  scan enable a buffer of its own, sized for the added load; and to put
+  the new flops on leaves whose arrival matches their siblings'. The
+  nets of ``cw_data[10]`` kept their wires and still gained capacitance,
+  so held wiring alone may not bring every port arc within 2 ps: new
+  wires next to port nets need a keep-out or a spacing rule as well. Each
+  is to be judged on the views and paths of a routed patch before a clean
+  run.
+- Run time: on this machine the clean run takes 2 h 7 min for the base
+  tile and 1 h 53 min for the ECO before any sign-off, so that the
+  tile's sign-off, the top's, the own checks, the ``--release`` runs and
+  the hand-off do not fit in the same six hours. A route of the changed
+  nets alone would cut most of the ECO's time.
+- The top's sign-off on the patched tile, the own checks on the ECO's
+  databases, ``--release`` at both levels and the hand-off's read-back
+  stand open with the clean run.

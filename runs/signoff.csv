@@ -15,6 +15,22 @@ seq_tile,setup_slack_ns,0.012207
 seq_tile,synth_cells,29217
 seq_tile,timed_endpoints,20958
 seq_tile,wire_length_um,208701
+seq_tile_eco,bench_cycles_per_event,2
+seq_tile_eco,bench_feedback_cycles,13
+seq_tile_eco,bench_virus_end_ns,77390.8
+seq_tile_eco,bench_virus_start_ns,74954.1
+seq_tile_eco,cell_area_um2,4619.92
+seq_tile_eco,core_area_um2,7020.21
+seq_tile_eco,die_area_um2,7389.03
+seq_tile_eco,excepted_endpoints,0
+seq_tile_eco,exceptions,2
+seq_tile_eco,hold_slack_ns,0.008379
+seq_tile_eco,period_ns,1.176
+seq_tile_eco,power_mw,10.2143
+seq_tile_eco,setup_slack_ns,0.012441
+seq_tile_eco,synth_cells,29632
+seq_tile_eco,timed_endpoints,21086
+seq_tile_eco,wire_length_um,219248
 seq_top,bench_cycles_per_event,2
 seq_top,bench_feedback_cycles,13
 seq_top,bench_virus_end_ns,76494.7

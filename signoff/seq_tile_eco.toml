@@ -59,8 +59,9 @@ build = "make eco-source"
 fails = "bench:run/test=queue"
 
 # ECO targets: no start cell moves, and the patch adds no more than its
-# synthesized size and its repair (230 cells from the patched netlist, and
-# 84 buffers for scan hops, slew and hold in the development build)
+# synthesized size and its repair (234 cells from the patched netlist with
+# its 4 new clock leaves, and 89 buffers for scan hops, hold and slew, in
+# the clean run of 7ee1a6e)
 [[goal]]
 figure = "cells_moved"
 max    = 0

@@ -13,9 +13,14 @@ timeline reaches their stamp.
 
 The design is signed off as Release 1.1. Release 1.2, the lost-issue
 counters `STALL0` and `STALL1` added as an ECO on the signed-off tile, is
-built by `make signoff` but not signed off: its detailed route of the
-patched tile did not converge in the clean run of c17d9ae (section
-Release 1.2 below). One run of `make signoff` from
+built by `make signoff` but not signed off: in the clean run of 7ee1a6e
+the patched tile routed clean and its sign-off gave SIGNOFF PASS with 29
+checks, but 10 arcs of its
+timing view moved more than the 2 ps that the specification allows, and
+the run's top sign-off, own checks and release runs had not ended when
+this record was written (section Release 1.2 below).
+
+Release 1.1: one run of `make signoff` from
 a clean clone of commit b0d8d96 with an empty `build/` built both levels
 from the RTL and gave SIGNOFF PASS at both: the tile with 27 checks
 (setup +12.2 ps at SS, hold +8.4 ps at FF, 0.35% of drop) and the top, on
@@ -87,21 +92,34 @@ section 11). The ECO's configurations include the same locked limits and
 - On the patched sources both ECO configurations pass `lock`, `design`,
   `bench`, `coverage` (100% of lines and branches), `mutants` (30 of 30 and
   20 of 20 at the tile) and `faults`; CI runs them.
-- The patch copies 486 gates and 32 scan flops, sweeps 159 cells (the old
-  read multiplexer, its repair buffers and the hold buffers of 6 split scan
-  hops), keeps the four chains at 1,298 flops each, clocks the new flops
-  from leaves that drive no port flop, and adds 2 slew and 38 hold buffers
-  before routing (`runs/eco_1_2.rst` section 2).
-- In the clean run of c17d9ae from an empty build, the base tile equalled
-  Release 1.1's, and the patch's stages repeated the development build's
-  figures. Its detailed route fell from 15,337 violations to 2,314 in seven
-  passes and did not converge in the session's time: the patch's cells sit
-  in the crowded port band and their nets add 27 mm of wire. No sign-off
-  of the ECO ran. The causes and next steps are in `runs/eco_1_2.rst`
-  sections 4 and 5, and `signoff/pending` lists the open items.
+- The patch (`runs/eco_1_2.rst` section 2) copies the counters' cones
+  (158 gates and 32 scan flops), keeps Release 1.1's read multiplexer and
+  adds a read delta of 40 gates onto it, sweeps 6 hold buffers of split
+  scan hops, and clocks the new flops from 4 new leaf buffers on a parent
+  that feeds no port flop's leaf: 234 cells. Placement adds 36 buffers on
+  long scan hops, 35 hold buffers and 18 slew buffers, judged on a global
+  route of the changed nets: 323 cells in all, no start cell moved. The
+  four chains hold 1,298 flops each.
+- The clean run of 7ee1a6e from an empty build (`runs/eco_1_2.rst`
+  section 4): the base tile equalled Release 1.1's (SHA-256
+  `9b7575f1...45ec`); the ECO's global route had no overflow and its
+  detailed route converged in nine passes (1 h 33 min); the repaired tile
+  has setup +12.4 ps and hold +8.4 ps in the flow's report, against
+  +12.2 ps and +8.4 ps. Its sign-off gave SIGNOFF PASS with 29 checks,
+  `frozen` and `equiv` among them: 323 cells added, 6 removed, 4 resized,
+  none moved, 1,197 nets rerouted, power 10.21 mW, drop 0.35%.
+- Open: 10 arcs of the patched tile's timing view moved more than 2 ps
+  (at worst `scan_en` setup, 19.77 ps; `cw_data` clock-to-output
+  12.54 ps), and the worst setup path has a new endpoint: the router
+  moved 733 nets that the patch did not change, new wires add
+  capacitance beside unchanged ones, the new flops load one scan-enable
+  buffer to 150 ps of slew, and the new leaves are 15.8 ps later than
+  their siblings. The top's sign-off on the new tile, the own checks,
+  the `--release` runs and the hand-off's read-back had not ended when
+  this record was written. Causes and the next form of the patch are in
+  `runs/eco_1_2.rst` sections 4.2 and 5.
 - The top's database is read again from its DEF on the tile's new
-  abstract, so that `frozen` compares two databases; on the development
-  build it passed logic, placement, clock tree, pins and outline.
+  abstract, so that `frozen` compares two databases.
 
 ## Release 1.1
 
@@ -190,7 +208,11 @@ The following stand open:
   wires that it reads. The Release 1.2 ECO routes new wires on the routed
   tile, but the detailed router's first passes cover the whole tile, so
   the ECO's routing costs most of a full route's time (`runs/eco_1_2.rst`
-  section 3.2).
+  section 3.2): 1 h 33 min of the 1 h 53 min of the ECO in the clean run of
+  7ee1a6e, where the base tile took 2 h 7 min. On that run's machine the
+  clean run with both sign-offs, the own checks, the `--release` runs and
+  the hand-off takes longer than the 4 hours that the specification aims
+  at.
 - The tile's timing view gives its input pins scalar setup and hold values
   with no dependence on slew; flat timing checks the paths across the
   boundary. Its pins now carry slew and capacitance limits.
