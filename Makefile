@@ -11,6 +11,12 @@ NUM_CORES     ?= 8
 TILE_CORES    ?= 14
 TOP_CORES     ?= 10
 
+# The release that make signs off: Release 1.2, the ECO of both levels
+# (flow/signoff.mk). Set ahead of the includes, since own_checks.mk lists
+# the ECO's own checks by it when it is read.
+SIGNOFF_TILE  ?= seq_tile_eco
+SIGNOFF_TOP   ?= seq_top_eco
+
 SHELL         := /usr/bin/env bash
 .SHELLFLAGS   := -o pipefail -c
 .DEFAULT_GOAL := all

@@ -5,10 +5,8 @@
 SIGNOFF_OUT   ?= $(BUILD)/signoff
 SIGNOFF_CORES ?= 8
 
-# The release that make signs off: Release 1.2, the ECO of both levels.
-# Release 1.1 is signed off by make signoff-1.1.
-SIGNOFF_TILE  ?= seq_tile_eco
-SIGNOFF_TOP   ?= seq_top_eco
+# The release that make signs off, SIGNOFF_TILE and SIGNOFF_TOP, is set in
+# the Makefile. Release 1.1 is signed off by make signoff-1.1.
 
 # --record writes the run's figures to runs/signoff.csv for a commit
 SIGNOFF_FLAGS ?=

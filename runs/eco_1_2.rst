@@ -387,10 +387,58 @@ nothing after the split; new cells have no start place to keep, and the
 fill that they replaced is not compared.
 
 The top's ECO stages ran on the new views (the top's database read again
-from its DEF, its final report and GDS, 12:12 to 12:35). Its sign-off,
-which make starts after the tile's, the project's own checks, the
-``--release`` runs and the hand-off had not ended when the time for this
-record ran out, and are not reported.
+from its DEF, its final report and GDS, 12:12 to 12:35), and no top ECO
+of sizes, swaps or buffers was needed. The top's sign-off
+(``signoff/seq_top_eco.toml``, ``--record``, ``-j 8``, 34 min) gave::
+
+   SIGNOFF PASS seq_top_eco: 31 passed; not applicable: antenna, rebuilt, record
+
+``frozen`` found no change of logic, placement, clock tree, pins or
+outline against Release 1.1's top, and ``levels`` read the tile's PASS.
+Its figures beside the clean run of Release 1.1 (estimates, on the SRAM's
+typical-only view):
+
+=========================  ============  ==============
+Figure                     Release 1.1   Release 1.2 ECO
+=========================  ============  ==============
+Setup slack, SS            +40.2 ps      +36.5 ps
+Hold slack, SS             +5.5 ps       +5.5 ps
+Hold slack, FF             +12.0 ps      +12.0 ps
+Power under the virus      128.0 mW      129.16 mW
+Static IR drop             1.54%         1.56% (VDD), 1.52% (VSS)
+Wire                       not read      288,510 um
+=========================  ============  ==============
+
+The top's worst setup path runs from ``u_tile_7/reg_ack`` to the host
+bridge's read gate, whose tile arc moved 2.95 ps (section 4.2).
+
+4.4 Own checks
+--------------
+
+``make signoff`` then ran the project's own checks on the ECO's
+databases. They passed:
+
+- ``own-scan`` and ``own-scan4``: the tile's 4 chains of 1,298 flops, and
+  the top's 8 chains of 42,109 flops in all, shift after exactly their
+  length, also from every flop unknown.
+- ``own-xreset``, ``own-halt-idle`` (tile_idle 1 cycle after the
+  acknowledge, bound 4) and ``own-late-saturation`` on the patched RTL.
+- ``own-slvt``: tile 22.4% (6,877 of 30,639 cells), top none.
+- ``own-util``: tile 60.0% at the floorplan, 65.8% routed.
+- ``own-skew``: chip-wide 80.5 ps at FF (Release 1.1: 69.2 ps), within
+  a tile 35.3 ps (28.0 ps), host clock 24.1 ps; limits 100 and 80 ps.
+- ``own-flat``: functional setup +12.4 ps and hold +5.5 ps at SS, hold
+  +6.4 ps at FF; shift met.
+- ``own-ir-sum``: tile 0.35% and top 1.56%, 1.91% at the sign-off power
+  and 2.39% at 1.25 times it, limit 2.40%.
+- ``own-feedback``: 13 cycles, at most 14.
+
+``own-view-compare`` and ``own-worst-path`` did not run in that make:
+the list of own checks was read before the Makefile named the release
+that it signs off, so the two ECO checks fell out of it without a
+message. Both were run by hand on the same run's data with the make
+rule's arguments, and both failed (section 4.2). The release is now set
+ahead of the includes, and ``make -n own-checks`` lists both.
 
 5. Open
 =======
@@ -409,11 +457,9 @@ Release 1.2 is not signed off; Release 1.1 remains the signed-off release.
   wires next to port nets need a keep-out or a spacing rule as well. Each
   is to be judged on the views and paths of a routed patch before a clean
   run.
-- Run time: on this machine the clean run takes 2 h 7 min for the base
-  tile and 1 h 53 min for the ECO before any sign-off, so that the
-  tile's sign-off, the top's, the own checks, the ``--release`` runs and
-  the hand-off do not fit in the same six hours. A route of the changed
-  nets alone would cut most of the ECO's time.
-- The top's sign-off on the patched tile, the own checks on the ECO's
-  databases, ``--release`` at both levels and the hand-off's read-back
-  stand open with the clean run.
+- Run time: on this machine the clean run took 2 h 7 min for the base
+  tile and 1 h 53 min for the ECO, and ``make signoff`` ended after
+  5 h 19 min with both sign-offs and the own checks. A route of the
+  changed nets alone would cut most of the ECO's time.
+- The ``--release`` runs at both levels on this run's databases and the
+  hand-off's read-back had not ended when this record was written.

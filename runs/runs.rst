@@ -43,6 +43,7 @@ tile, clean run 1.1    b0d8d96  sign-off    +12.2  0        +8.4   0         pas
 top, clean run 1.1     b0d8d96  sign-off    +40.2  0        +12.0  0         pass  990.5      release_1_1.rst
 tile 1.2 ECO, clean    c17d9ae  7_3 route   n/a    n/a      n/a    168       2314  n/a        eco_1_2.rst
 tile 1.2 ECO, clean 2  7ee1a6e  sign-off    +12.4  0        +8.4   0         pass  4619.9     eco_1_2.rst
+top 1.2 ECO, clean 2   7ee1a6e  sign-off    +36.5  0        +12.0  0         pass  990.5      eco_1_2.rst
 =====================  =======  ==========  =====  =======  =====  ========  ====  =========  ==============================
 
 Release 1.0 takes the tile and top of the flow of b9b2c8f (the last two
@@ -61,15 +62,15 @@ levels (``release_1_1.rst`` section 6). The row before them is the
 development build of the top with its ports at their pins; its hold at SS,
 +5.5 ps, is the top's worst hold, and so it is in the clean run.
 
-The last two rows are the clean runs of the Release 1.2 ECO. In the first,
+The last three rows are the clean runs of the Release 1.2 ECO. In the first,
 at c17d9ae, the base tile equalled Release 1.1's, and the detailed route
 of the first form of the patch had 2,314 violations after seven passes
 when the run was stopped (``eco_1_2.rst`` section 3.7); the overflow is
 global routing's, in gcells. In the second, at 7ee1a6e, the base tile
-again equalled Release 1.1's, the patched tile routed clean and its
-sign-off passed, but its timing view and worst setup path moved more
-than the specification allows (``eco_1_2.rst`` section 4); the top's
-sign-off of that run had not ended when this record was written.
+again equalled Release 1.1's, the patched tile routed clean, and the
+sign-offs of both levels passed, but the tile's timing view and worst
+setup path moved more than the specification allows (``eco_1_2.rst``
+section 4).
 
 The tiles' hold figures at placement are taken with ideal clocks before the
 clock tree. The trial top's timing is that of its global route, on a tile

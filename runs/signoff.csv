@@ -48,3 +48,20 @@ seq_top,setup_slack_ns,0.040175
 seq_top,synth_cells,4792
 seq_top,timed_endpoints,6100
 seq_top,wire_length_um,288514
+seq_top_eco,bench_cycles_per_event,2
+seq_top_eco,bench_feedback_cycles,13
+seq_top_eco,bench_virus_end_ns,77390.8
+seq_top_eco,bench_virus_start_ns,74954.1
+seq_top_eco,cell_area_um2,990.536
+seq_top_eco,core_area_um2,83901.5
+seq_top_eco,die_area_um2,83901.5
+seq_top_eco,excepted_endpoints,228
+seq_top_eco,exceptions,15
+seq_top_eco,hold_slack_ns,0.005543
+seq_top_eco,max_delays_ns,19.176
+seq_top_eco,period_ns,1.176
+seq_top_eco,power_mw,129.161
+seq_top_eco,setup_slack_ns,0.036502
+seq_top_eco,synth_cells,4792
+seq_top_eco,timed_endpoints,6100
+seq_top_eco,wire_length_um,288514

@@ -13,12 +13,13 @@ timeline reaches their stamp.
 
 The design is signed off as Release 1.1. Release 1.2, the lost-issue
 counters `STALL0` and `STALL1` added as an ECO on the signed-off tile, is
-built by `make signoff` but not signed off: in the clean run of 7ee1a6e
-the patched tile routed clean and its sign-off gave SIGNOFF PASS with 29
-checks, but 10 arcs of its
-timing view moved more than the 2 ps that the specification allows, and
-the run's top sign-off, own checks and release runs had not ended when
-this record was written (section Release 1.2 below).
+built by `make signoff` and is not signed off. In the clean run of
+7ee1a6e from an empty build, both ECO configurations gave SIGNOFF PASS
+(the tile with 29 checks, the top with 31, `frozen` and `equiv` among
+them), and every own check that ran passed; but two own checks of the
+ECO fail: 10 arcs of the tile's timing view moved more than the 2 ps
+that the specification allows, and the tile's worst setup path has a new
+endpoint (section Release 1.2 below, `signoff/pending`).
 
 Release 1.1: one run of `make signoff` from
 a clean clone of commit b0d8d96 with an empty `build/` built both levels
@@ -103,21 +104,29 @@ section 11). The ECO's configurations include the same locked limits and
 - The clean run of 7ee1a6e from an empty build (`runs/eco_1_2.rst`
   section 4): the base tile equalled Release 1.1's (SHA-256
   `9b7575f1...45ec`); the ECO's global route had no overflow and its
-  detailed route converged in nine passes (1 h 33 min); the repaired tile
-  has setup +12.4 ps and hold +8.4 ps in the flow's report, against
-  +12.2 ps and +8.4 ps. Its sign-off gave SIGNOFF PASS with 29 checks,
-  `frozen` and `equiv` among them: 323 cells added, 6 removed, 4 resized,
-  none moved, 1,197 nets rerouted, power 10.21 mW, drop 0.35%.
-- Open: 10 arcs of the patched tile's timing view moved more than 2 ps
-  (at worst `scan_en` setup, 19.77 ps; `cw_data` clock-to-output
-  12.54 ps), and the worst setup path has a new endpoint: the router
-  moved 733 nets that the patch did not change, new wires add
-  capacitance beside unchanged ones, the new flops load one scan-enable
-  buffer to 150 ps of slew, and the new leaves are 15.8 ps later than
-  their siblings. The top's sign-off on the new tile, the own checks,
-  the `--release` runs and the hand-off's read-back had not ended when
-  this record was written. Causes and the next form of the patch are in
-  `runs/eco_1_2.rst` sections 4.2 and 5.
+  detailed route converged in nine passes (1 h 33 min). The tile's
+  sign-off gave SIGNOFF PASS with 29 checks: setup +12.4 ps at SS, hold
+  +8.4 ps at FF (Release 1.1: +12.2 and +8.4), 323 cells added, 6
+  removed, 4 resized, none moved, 1,197 nets rerouted, power 10.21 mW,
+  drop 0.35%. The top needed no ECO of its own and its sign-off gave
+  SIGNOFF PASS with 31 checks: setup +36.5 ps, hold +5.5 ps at SS and
+  +12.0 ps at FF, power 129.16 mW, drop 1.56% (estimates); `frozen`
+  found no change of its logic, placement, clock tree, pins or outline.
+  Own checks: scan of every chain (also from every flop unknown), reset,
+  SLVT 22.4%, utilization, skew 80.5 ps chip-wide and 35.3 ps in a tile,
+  flat timing, drop sum 2.39% at 1.25 times the power (limit 2.40%) and
+  feedback 13 cycles passed.
+- Open (`signoff/pending`): 10 arcs of the patched tile's timing view
+  moved more than 2 ps (at worst `scan_en` setup, 19.77 ps; `cw_data`
+  clock-to-output 12.54 ps), and the worst setup path has a new
+  endpoint: the router moved 733 nets that the patch did not change, new
+  wires add capacitance beside unchanged ones, the new flops load one
+  scan-enable buffer to 150 ps of slew, and the new leaves are 15.8 ps
+  later than their siblings. `make signoff` left these two checks out
+  in that run (fixed since); they were run by hand on its data. The
+  `--release` runs and the hand-off's read-back of that run had not
+  ended when this record was written. Causes and the next form of the
+  patch are in `runs/eco_1_2.rst` sections 4.2, 4.4 and 5.
 - The top's database is read again from its DEF on the tile's new
   abstract, so that `frozen` compares two databases.
 
