@@ -461,5 +461,8 @@ Release 1.2 is not signed off; Release 1.1 remains the signed-off release.
   tile and 1 h 53 min for the ECO, and ``make signoff`` ended after
   5 h 19 min with both sign-offs and the own checks. A route of the
   changed nets alone would cut most of the ECO's time.
-- The ``--release`` runs at both levels on this run's databases and the
-  hand-off's read-back had not ended when this record was written.
+- ``signoff run --release`` then passed at both levels on this run's
+  databases (SIGNOFF PASS, the tile with 30 checks and the top with 32,
+  ``record`` within 2% of the run's figures); the release stays open on
+  the two own checks above. The hand-off's read-back of this run had not
+  ended when this record was written.

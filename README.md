@@ -123,9 +123,10 @@ section 11). The ECO's configurations include the same locked limits and
   wires add capacitance beside unchanged ones, the new flops load one
   scan-enable buffer to 150 ps of slew, and the new leaves are 15.8 ps
   later than their siblings. `make signoff` left these two checks out
-  in that run (fixed since); they were run by hand on its data. The
-  `--release` runs and the hand-off's read-back of that run had not
-  ended when this record was written. Causes and the next form of the
+  in that run (fixed since); they were run by hand on its data. `signoff
+  run --release` then passed at both levels on that run's databases
+  (30 and 32 checks); the hand-off's read-back of that run had not ended
+  when this record was written. Causes and the next form of the
   patch are in `runs/eco_1_2.rst` sections 4.2, 4.4 and 5.
 - The top's database is read again from its DEF on the tile's new
   abstract, so that `frozen` compares two databases.
