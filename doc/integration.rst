@@ -301,9 +301,10 @@ sync pulse. The SRAM contents and the core register files are kept.
 6.2 One domain alone, at the ports
 ----------------------------------
 
-Each reset takes effect at the second edge of its own clock after its pin
-falls. What the top's ports do while one domain alone is in reset is given
-in the following table.
+The edges at which each reset is asserted and at which the top's ports
+take their reset values are given in the interface datasheet, section 9.
+What the top's ports do while one domain alone is in reset is given in the
+following table.
 
 ==========================  ====================================  ================================
 Port                        ``rst_n`` low alone                   ``host_rst_n`` low alone
@@ -312,9 +313,10 @@ Port                        ``rst_n`` low alone                   ``host_rst_n``
 ``cw_valid``                0                                     events go on leaving
 ``meas_``, ``sync_pulse``   not taken, flags and timeline         taken as usual
                             cleared
-``host_ack``                does not rise, and a high             0
-                            acknowledge stays until ``host_req``
-                            falls
+``host_ack``                rises only for an access completed    0
+                            by the edge that asserts the reset,
+                            and a high acknowledge stays until
+                            ``host_req`` falls
 ``host_rdata``              holds its value                       0
 ``host_req``                held, carried out after the reset     ignored
 ==========================  ====================================  ================================
@@ -453,7 +455,6 @@ below. The top covers each as given.
 * The LEF obstructs M1 to M6 over the whole outline, the keep-out
   included, although the layout holds nothing there (section 2.4). A
   monitor placed by LEF needs that obstruction cut back over the keep-out.
-* The top's layout merges the cells that it shares with the tile's layout
-  by name, so those cells hold their shapes twice. The geometry is the
-  tile's (run record "Run record: hand-off folder and read-back",
-  section 4).
+* The top's layout holds one copy of each shape in every cell that it
+  shares with the tile's layout, with the tile's geometry (run record
+  "Sialkota-SEQ: the fixes of Release 1.1", section 4).

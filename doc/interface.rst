@@ -83,7 +83,8 @@ tile accepts no new request until it has sampled ``reg_req`` low. A read
 returns its data on ``reg_rdata`` in the ``reg_ack`` cycle, and
 ``reg_rdata`` then holds that value until the next read is acknowledged. A
 write leaves ``reg_rdata`` unchanged, and takes effect at the edge that
-raises ``reg_ack``.
+raises ``reg_ack``. The cycle of a write, in the tables of sections 4 and 5,
+is the cycle that ends at that edge.
 
 While the tile is in reset it accepts nothing and ``reg_ack`` is low. A
 request held through a reset is accepted in the first cycle after the reset
@@ -133,18 +134,21 @@ byte and halfword loads        return the low byte or half of the device
                                register, extended as the instruction says
 byte and halfword stores       write the whole of ``rs2``, as ``sw`` does
 misaligned addresses           accepted, no trap
+link of ``jal``, ``jalr``      the next PC in bits 9:2 (0 after 1020)
 =============================  ================================================
 
 There is no data memory. A load or store reaches the devices of section 3.2.
 A load from an address that no device claims returns 0, and such a store is
-ignored. The register file is not reset, so a program writes a register
-before it reads it.
+ignored. A load from ``QUEUE`` or ``TIME_ADD`` also returns 0, and a store
+to ``TL_LO``, ``TL_HI``, ``STATUS`` or ``RESULT`` is ignored. The register
+file is not reset, so a program writes a register before it reads it.
 
 3.2 Device addresses
 --------------------
 
-The devices below are reached with ``x0`` as the base register. Each is one
-32-bit register unless a range is given.
+The devices are at the addresses below, which code usually reaches with
+``x0`` as the base register. Each is one 32-bit register unless a range is
+given.
 
 ===========================  ============  ====  ================================
 Address                      Name          Acc.  Function
@@ -162,8 +166,11 @@ Address                      Name          Acc.  Function
 0xFFFF_FF40 + 4q, q < 16     ``RESULT``    R     result of qubit q (section 3.4)
 ===========================  ============  ====  ================================
 
-A write to ``TIME_LO`` or ``TIME_HI`` replaces only those bits. The time
-register is cleared by reset and by every start of the core.
+Device registers are decoded on address bits 31:2, and ``QUEUE`` on its byte
+offset, so ``TIME_LO + 1`` reaches ``TIME_LO``, where ``lw`` returns the
+whole register and ``lbu`` its low byte. A write to ``TIME_LO`` or
+``TIME_HI`` replaces only those bits. The time register is cleared by reset
+and by every start of the core.
 
 3.3 Event issue
 ---------------
@@ -214,31 +221,39 @@ fourth cycle after ``reg_ack`` once both cores are halted.
 The tile registers are reached through the register port. Unlisted
 addresses read 0 and ignore writes.
 
-=======  ===========  ====  =====================================================
-Addr     Name         Acc.  Bits
-=======  ===========  ====  =====================================================
-0x00     ``CTRL``     RW    0 ``RUN0``, 1 ``RUN1``; read: 1 while that core runs
-0x01     ``START0``   RW    9:2 start address of core 0
-0x02     ``START1``   RW    9:2 start address of core 1
-0x03     ``STATUS``   R     0 ``HALTED0``, 1 ``HALTED1``, 2 ``tile_idle``,
-                            3 ``started``, 4 ``ILLEGAL0``, 5 ``ILLEGAL1``,
-                            12:8 queue 0 level, 20:16 queue 1 level
-0x04     ``LATE0``    RW    15:0 late events of channel 0; any write clears
-0x05     ``LATE1``    RW    15:0 late events of channel 1; any write clears
-0x06     ``TL_LO``    R     timeline counter bits 31:0
-0x07     ``TL_HI``    R     timeline counter bits 47:32
-0x08     ``REARM``    W     bit 0 = 1: clear ``started`` and the counter, and
-                            empty both queues
-0x09     ``STALL0``   RW    15:0 lost issue cycles of core 0; any write clears
-0x0A     ``STALL1``   RW    15:0 lost issue cycles of core 1; any write clears
-=======  ===========  ====  =====================================================
+=======  ===========  ==========  ==============================================
+Addr     Name         Acc.        Bits
+=======  ===========  ==========  ==============================================
+0x00     ``CTRL``     RW          0 ``RUN0``, 1 ``RUN1``; read: 1 while that
+                                  core runs
+0x01     ``START0``   RW          9:2 start address of core 0
+0x02     ``START1``   RW          9:2 start address of core 1
+0x03     ``STATUS``   R           0 ``HALTED0``, 1 ``HALTED1``, 2 ``tile_idle``,
+                                  3 ``started``, 4 ``ILLEGAL0``, 5 ``ILLEGAL1``,
+                                  12:8 queue 0 level, 20:16 queue 1 level
+0x04     ``LATE0``    RW          15:0 late events of channel 0; any write
+                                  clears
+0x05     ``LATE1``    RW          15:0 late events of channel 1; any write
+                                  clears
+0x06     ``TL_LO``    R           timeline counter bits 31:0
+0x07     ``TL_HI``    R           timeline counter bits 47:32
+0x08     ``REARM``    W, reads 0  bit 0 = 1: clear ``started`` and the counter,
+                                  and empty both queues
+0x09     ``STALL0``   RW          15:0 lost issue cycles of core 0; any write
+                                  clears
+0x0A     ``STALL1``   RW          15:0 lost issue cycles of core 1; any write
+                                  clears
+=======  ===========  ==========  ==============================================
 
 ``ILLEGALc`` is sticky until core c is started again. The late and
-lost-issue counters saturate at 0xFFFF. ``STALL0`` and ``STALL1`` are part
-of Release 1.2; in Release 1.1 their addresses read 0. ``REARM`` lets a second run without a reset wait for
-the next sync pulse, as the first run does after reset. A push in the cycle
-of a rearm is discarded. Reset clears every register, so ``tile_idle``
-and both ``HALTEDc`` bits read 1 after reset.
+lost-issue counters saturate at 0xFFFF. ``LATEc`` counts a late release one
+cycle after it, as ``STALLc`` lags by one cycle, so a late release in the
+cycle before that of a clearing write is also counted after the clear.
+``STALL0`` and ``STALL1`` are part of Release 1.2; in Release 1.1 their
+addresses read 0. ``REARM`` lets a second run without a reset wait for the
+next sync pulse, as the first run does after reset. A push in the cycle of a
+rearm is discarded. Reset clears every register, so ``tile_idle`` and both
+``HALTEDc`` bits read 1 after reset.
 
 4.1 Lost-issue counters
 -----------------------
@@ -275,10 +290,12 @@ halted cycles                                  0
 
 A load-use pair costs two cycles because the held decode skips one fetch
 slot, which the buffer cannot make up in straight-line code. Two such pairs
-within about four cycles share that second cycle. A wait of odd length
-moves the core's pipeline against its fetch slots by one cycle, which
-leaves one fetch bubble behind it. A core that spins on a jump to itself
-loses three cycles in four.
+with at most one instruction between them cost 2 in all, because the second
+held decode puts the core back in phase with its fetch slots. With two
+instructions between them they cost 2 or 4 by slot phase, and further apart
+2 each. A wait of odd length moves the core's pipeline against its fetch
+slots by one cycle, which leaves one fetch bubble behind it. A core that
+spins on a jump to itself loses three cycles in four.
 
 5. Event queues
 ===============
@@ -370,8 +387,8 @@ The host raises ``host_req`` with ``host_we``, ``host_addr`` and
 ``host_wdata`` and holds them until ``host_ack`` is high. It then lowers
 ``host_req``, and ``host_ack`` falls after that. A new request may start
 once ``host_ack`` is low. ``host_rdata`` carries a read's data while
-``host_ack`` is high and holds it until the next read. Writes leave it
-unchanged, and ``host_rst_n`` clears it to 0.
+``host_ack`` is high and holds it until the next read is acknowledged.
+Writes leave it unchanged, and ``host_rst_n`` clears it to 0.
 
 Every access is carried out exactly once and acknowledged once. A completed
 access is never repeated, also not when the core domain is reset while
@@ -422,12 +439,13 @@ Addr      Name              Acc.  Bits
 ========  ================  ====  ============================================
 
 Memory BIST runs March C- on all eight SRAMs in parallel, with all-zero and
-all-one words, for 10 accesses a word. It leaves every word 0. A start is
-refused, with ``BIST_REFUSED`` set, unless every ``tile_idle`` is high. A
-start clears ``done`` and the fail bits. While BIST runs, host accesses to
-tiles and SRAMs are acknowledged and dropped, reads return 0, and
-``BIST_DROP`` is set. SRAM s fails when any read differs from its expected
-word. A start while BIST runs restarts the test.
+all-one words, for 10 accesses a word, one access a cycle (2,560 cycles). It
+leaves every word 0. A start is refused, with ``BIST_REFUSED`` set, unless
+every ``tile_idle`` is high. A start that is not refused clears ``done`` and
+the fail bits. While BIST runs, host accesses to tiles and SRAMs are
+acknowledged and dropped, reads return 0, and ``BIST_DROP`` is set. SRAM s
+fails when any read differs from its expected word. A start while BIST runs
+restarts the test.
 
 9. Resets
 =========
@@ -452,7 +470,8 @@ the pin, and the host domain 3 host cycles after ``host_rst_n`` rises.
 Each reset must be held low for at least 8 cycles of its own clock, so that
 the synchronizer and every stage behind it see it.
 
-Each reset takes effect at the second edge of its own clock after the pin
-falls. An access that completes at or before that edge counts as done and
-is acknowledged. A host request that is still held when ``host_rst_n``
+Each reset is asserted in its domain at the second edge of its own clock
+after the pin falls, and the top's ports take their reset values at the
+third. An access that completes at or before the second edge counts as done
+and is acknowledged. A host request that is still held when ``host_rst_n``
 rises again is a new access and is carried out once more.

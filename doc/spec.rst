@@ -86,9 +86,10 @@ clears is listed in the interface datasheet, section 9.
 
 A core reset alone halts the cores, empties the queues, stops the timeline
 with ``started`` at 0, clears the flags and stops BIST. The register files
-keep their contents. The host domain keeps running, but ``host_ack`` stays
-low while the core domain is in reset, and an access that is waiting is
-carried out after the reset ends.
+keep their contents. The host domain keeps running. ``host_ack`` rises
+during a core reset only for an access that completed by the edge that
+asserts the reset (interface datasheet, section 9), and an access that is
+waiting is carried out after the reset ends.
 
 A host reset alone clears the host side of the bridge. ``host_req`` is
 first registered in a ``host_clk`` flop that ``host_rst_n`` clears, and only
